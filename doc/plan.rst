@@ -42,7 +42,8 @@ Inverse direction
 ~~~~~~~~~~~~~~~~~
 
 For each axis the dispatch unit computes ``inv_dn = RD(1/d)`` and ``inv_up = RU(1/d)`` from the FP32 direction
-component d. A zero component gives an infinity of its sign in both, and an infinite one gives a zero of its sign. The
+component d. A zero component gives an infinity of its sign in both, and an infinite one gives a zero of its sign. A
+reciprocal that rounds to zero keeps the sign of d, and the tester takes the direction's sign from ``inv_dn``. The
 reciprocal is computed by an iterative divider that produces ten quotient bits and a sticky bit, so both roundings are
 exact.
 
@@ -61,12 +62,12 @@ For child c and axis a, with base b, ray origin o, scale exponent e and offsets 
    negative, the entry plane is ``p_hi`` and the exit plane ``p_lo``.
 #. ``entry_a = RD(p_entry x (p_entry >= 0 ? inv_dn : inv_up))`` and
    ``exit_a = RU(p_exit x (p_exit >= 0 ? inv_up : inv_dn))``. Negative zero counts as ``>= 0``.
-#. A product of a zero and an infinity is not a number. The axis is then unbounded: ``entry_a = -inf`` and
-   ``exit_a = +inf``.
+#. A product of a zero and an infinity is not a number. When either product of the axis is not a number, the whole
+   axis is unbounded: ``entry_a = -inf`` and ``exit_a = +inf``.
 
 The child is hit when its type is internal or leaf and ``max(t-min, entry_x, entry_y, entry_z) <= min(t-max, exit_x,
 exit_y, exit_z)``, compared as real numbers. Its entry distance is ``dist = RD(max(t-min, entry_x, entry_y,
-entry_z))``, a bf16 number. The t-min and t-max used here are those read from the register file when the node enters
+entry_z))``, a bf16 number, with every zero written as +0. The t-min and t-max used here are those read from the register file when the node enters
 the tester.
 
 The choice of inverse in step 5 bounds the product over the whole interval [inv_dn, inv_up]. The plane choice in step 3
@@ -90,9 +91,9 @@ leave as spills, deepest first, each into the ray's spill region. The spill regi
 floor(512 / (12 x SLOTS))`` entries (10 at four slots) and is used as a stack: entry number n is written by the n-th
 spill that it holds and read back by the refill of the same number. When the region is full, the spill becomes a
 continuation instead, which is returned to the scheduler (see the interface document). No subtree is ever dropped, so
-every BVH is walked completely at any ``SLOTS``. The depth that needs no continuation at four slots is five bushy
-levels (6 + 10 = 16 entries hold the 3 x 5 = 15 entries left behind by five levels whose four children are all hit and
-internal, plus the next level's children).
+every BVH is walked completely at any ``SLOTS``. At four slots five bushy levels need no continuation. Four levels
+whose four children are all hit and internal leave 3 x 4 = 12 entries behind, and the fifth pushes four more, which
+fills the 6 + 10 = 16 entries of the short stack and the region.
 
 A refine removes each stack entry whose distance is beyond the new t-max in the cycle of the refine. When the short
 stack is empty and the region holds entries, the tile sends a refill request for the top entry of the region, waits for
