@@ -6,12 +6,22 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "rtu_tb",
-    "files": ["tb/rtu_tb.sv"],
+    "files": ["tb/rtu_tb_pkg.sv", "tb/rtu_tb_sched.sv", "tb/rtu_tb_l1.sv", "tb/rtu_tb_tri.sv", "tb/rtu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=random +seed=1",
+                 "+test=random +seed=2",
+                 "+test=config",
+                 "+test=reset",
+                 "+test=refine",
+                 "+test=deep",
+                 "+test=anyhit",
+                 "+test=edges",
+                 "+test=conflict",
+                 "+test=results_backpressure"]
   },
   "spec": "doc/plan.rst",
   "model": "model/__init__.py",

@@ -117,3 +117,186 @@ the ended flag. A result carries the continued flag when at least one continuati
 
 Every response carries the ray id {tile, slot, generation}. The generation bit of a slot changes at each install, and a
 response whose generation differs from the slot's is dropped.
+
+Floorplan
+---------
+
+Both levels are laid out by the scripts in ``flow/``, which find the tiles, SRAMs and clock gates by their cells and
+names. The figures below come from the first full synthesis of each level and are derived again whenever it changes.
+
+Tile
+~~~~
+
+The synthesis of ``rtu_tile`` at four slots (the RTL as of this floorplan) gave 60,946 cells with 8,605 flip-flops, or
+8,383 um2 once every flip-flop is a scan flop. At 58% starting utilization the core is 120.96 um square (snapped to
+eight rows, 2.16 um, so that mirrored copies stay on the top's rows and straps), and the die is 123.12 um square with a
+1.08 um margin. That is 2.4 times the cell area that the architecture expected, and the top grows with it.
+
+Every pin sits on the north edge as drawn, which faces the spine, on M3 and M5. The groups follow the spine's buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Span of the north edge (fraction of the width, from the west)
+   * - ``cmd_*``
+     - 0.02 to 0.22
+   * - ``node_*``
+     - 0.24 to 0.70
+   * - ``clk``, ``rst_n``, ``busy``, ``req_credit``, ``msg_credit``, ``scan_*``
+     - 0.71 to 0.79
+   * - ``req_*`` and ``msg_*`` outputs
+     - 0.80 to 0.98
+
+The grid has M1 and M2 rails and M5 and M6 straps on a 5.4 um pitch. The M6 straps are the tile's supply pins. Signals
+route on M2 to M6 and the clock on M4 to M6. Taps stand every 25 um. The flip-flops form four scan chains, one for
+each quarter of the tile by x, each leaving the north edge, running south on the quarter's west half and back on its
+east half.
+
+Top
+~~~
+
+The top is sized from the tile's abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, west to east
+     - Width (um)
+     - Derivation
+   * - West end
+     - 127.36
+     - 10.8 clearance for the L1 pins, four SRAM columns of 16.72, two register channels of 19.44, a bank gap of
+       6.48 and 4.32 before the first tile
+   * - Tile columns
+     - 760.32
+     - six tiles of 123.12 and five plain channels of 4.32
+   * - East end
+     - 79.92
+     - ray-state and spill column (16.72), 10.8 clearance for the triangle pins, dispatch, leaf, hit and result logic
+
+The core is 967.6 um wide and 332.64 um tall (two tile rows and the 86.4 um spine), and the die is 969.76 by
+334.80 um. The spine's height comes from about 1,500 wires over its worst cut. At about 27 usable tracks per um on M4
+and M6 they need 56 um of tracks, and we start at 86.4 um so that the spine is about 65% used. The first global route
+of the top then sets it (recorded in ``runs/``).
+
+The tiles stand in two rows of six. Tiles 0 to 5 form the north row, mirrored (MX) so that their pins face the spine,
+and tiles 6 to 11 the south row in R0. Tiles 0 and 6 stand at the head of the spine, next to the node buffer. The
+channels between tiles are placement blockages and hold no cells.
+
+The node buffer's eight SRAMs stand in four columns of two, 168 um tall and centred on the spine. Each bank is a pair
+of columns whose pins (the macro's west edge as drawn, on M4) face the register channel between them, so the west
+column of each pair is mirrored (MY). The bank registers sit in that channel and the crossbar at the head of the spine.
+The four ray-state SRAMs are stacked above the spine's middle and the two spill SRAMs below it, in one R0 column at the
+east end with their pins facing the east-end logic. An 8.64 um gap between the two stacks carries the triangle link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - North, over the east end
+     - ``sched_*``, ``clk``, ``rst_n``
+     - M5, M7
+   * - West, 200 um centred on the spine
+     - ``l1_*``
+     - M4, M6
+   * - East, the spine and 40 um either side
+     - ``tri_*``
+     - M4, M6
+   * - South, under the east end
+     - ``scan_*``
+     - M5, M7
+
+The top's grid has M1 and M2 rails and M5 and M6 straps for its own cells, M7 straps on a 10.8 um pitch that also cross
+the tiles and join their M6 straps, M8 straps on a 21.6 um pitch and M9 straps 50 um apart for each net, on which the
+bumps land. The SRAMs' M4 supply bars are joined from the M5 straps. Signals route on M2 to M7. The tiles' views block
+M1 to M6, so M7 alone crosses the tiles.
+
+The top's flip-flops are split by x into sixteen scan chains. Each chain starts at ``scan_in[i]``, runs through its
+share of the top's flip-flops, then through three of the tiles' 48 chains in tile order, each followed by a lockup
+latch (``DLLx1``) on that tile's gated clock, and ends at ``scan_out[i]``.
+
+Clocking
+--------
+
+The top gates each tile's clock with the ``ICGx4`` in its ``rtu_clock_gate`` wrapper. The floorplan fixes each gate in
+the spine 2.7 um from its tile's ``clk`` pin, so the gated branch into the tile is one short net. Synthesis adds an
+``ICGx1`` for every register enable of at least four flip-flops at both levels. Its test enable is tied low by
+synthesis and joined to ``scan_en`` when the flip-flops are swapped for scan flops, so that shift clocks every register.
+The clock tree is not built yet, and placement times the clock as ideal.
+
+Constraints and budgets
+-----------------------
+
+Each level has one constraint file, read in three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Set by
+     - Clock
+     - ``scan_en``
+   * - ``func``
+     - sign-off
+     - 1,000 ps
+     - held at 0
+   * - ``shift``
+     - sign-off
+     - 10,000 ps
+     - held at 1
+   * - flow
+     - no ``SIGNOFF_MODE``
+     - 1,000 ps
+     - free, setup from it not timed
+
+The flow leaves ``scan_en`` free so that the shift paths through ``SI`` get hold repair. Both levels have 30 ps of
+setup and 8 ps of hold uncertainty and 5% early and late derates on cells and nets. The SRAMs, which have only a
+typical view, are derated by 10%. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF.
+Input and output delays count from the mean clock arrival at the registers (``at_mean_arrival``), with minimum delays
+of 0 ps.
+
+.. list-table:: Top budgets
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay in ``func``
+   * - ``sched_*``, ``rst_n`` (north)
+     - 450 ps
+   * - ``l1_*`` (west)
+     - 500 ps
+   * - ``tri_*`` (east)
+     - 400 ps
+   * - ``scan_*`` (south)
+     - 400 ps, 40% of the period
+   * - every port in ``shift``
+     - 4,000 ps, 40% of the period
+
+The tile's budgets come from the spine. A spine register at mid-row drives a tile input through up to three tile
+pitches of wire (3 x 127.44 um) and half the spine (43 um), about 425 um in all. At the slow corner we count 70 ps of
+clock-to-output, about 50 ps for each 100 um of buffered M4 and M5 wire (215 ps), 50 ps of skew between the top's
+register and the tile's gated clock, and the 5% derate, about 350 ps. The tile's own side is the input buffer and up to
+60 um of wire to a register inside the tile, about 100 ps plus setup. The outputs are the mirror image: the tile's
+output register and its wire to the pin take about 110 to 150 ps, and the top adds the row's message merge (two gate
+levels, about 40 ps), the same 425 um of wire and the spine register's setup, about 335 ps with skew.
+
+We give the top 550 ps of each such cycle and the tile the remaining 450 ps (420 ps after uncertainty):
+
+.. list-table:: Tile budgets
+   :header-rows: 1
+
+   * - Ports
+     - Delay in ``func``
+   * - ``node_*``, ``cmd_*``, ``req_credit``, ``msg_credit``, ``rst_n`` inputs
+     - 550 ps
+   * - ``req_*``, ``msg_*``, ``busy`` outputs
+     - 550 ps
+   * - ``scan_*``
+     - 400 ps, 40% of the period
+   * - every port in ``shift``
+     - 4,000 ps, 40% of the period
+
+The tile's sign-off configuration holds its constraint file to these figures. The top is timed with the tile's
+Liberty view, so a tile path that needs more than its share shows there as a failing top path.

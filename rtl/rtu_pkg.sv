@@ -11,6 +11,10 @@ package rtu_pkg;
   localparam int REGION = 512 / (TILES * SLOTS);  // spill entries per ray
   localparam int QUEUE_DEPTH = 4 * SLOTS;  // tile outbound messages
 
+  // ARITHMETIC LATENCIES
+  localparam int TESTER_LATENCY = 9;  // node in to sorted children out
+  localparam int RECIPROCAL_LATENCY = 10;  // start to done
+
   // CREDITS AND QUEUES
   localparam int REQ_CREDITS = 2;
   localparam int MSG_CREDITS = 2;
@@ -39,5 +43,17 @@ package rtu_pkg;
   // CHILD TYPES
   localparam logic [1:0] CHILD_INTERNAL = 2'd1;
   localparam logic [1:0] CHILD_LEAF = 2'd2;
+
+  // TILE STATE
+  localparam int SPILL_COUNT_BITS = $clog2(REGION + 1);  // spill entries held, 0 to REGION
+  localparam int LEAF_COUNT_BITS = 7;  // leaves in flight per ray
+
+  // TOP
+  localparam int ROWS = 2;
+  localparam int ROW_TILES = TILES / ROWS;  // tiles on one row bus
+  localparam int ROW_INDEX_BITS = 3;
+  localparam int MSG_KEEP_BITS = 99;  // message payload bits that any kind uses
+  localparam int RAY_STATE_BITS = 256;
+  localparam int MISS_DEPTH = 8;
 
 endpackage

@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+TILE := build/rtu_tile
+TOP := build/rtu_top
+RTL := $(wildcard rtl/*.sv)
+
+# The platform's list is replaced on the command line, because the flow would overwrite an addition made in the
+# design's config. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# One OpenROAD session for each stage. $(1) is the level and $(2) the stage script.
+define stage
+	@mkdir -p build/$(1)
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) BUILD_DIR=build/$(1) PROJECT_DIR=$(CURDIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/$(2).log
+endef
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-abstract \
+	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-route \
+	check-tile check-top check-selftest early-tile early-top ci-flow clean-tile clean-top
+
+# TILE
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_1_floorplan.odb
+tile-pins: $(TILE)/2_2_pins.odb
+tile-pdn: $(TILE)/2_3_pdn.odb
+tile-scan: $(TILE)/2_4_scan.odb
+tile-global: $(TILE)/3_1_global.odb
+tile-repair: $(TILE)/3_2_repair.odb
+tile-place: $(TILE)/3_3_place.odb
+tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_fast.lib
+
+$(TILE)/1_synth.v: $(RTL) flow/rtu_tile/config.mk flow/common/synth.tcl
+	@mkdir -p $(TILE)
+	rm -rf build/flow_tile/results build/flow_tile/objects
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rtu_tile/config.mk WORK_HOME=$(CURDIR)/build/flow_tile \
+		$(CURDIR)/build/flow_tile/results/asap7/rtu_tile/base/1_2_yosys.v
+	cp build/flow_tile/results/asap7/rtu_tile/base/1_2_yosys.v $@
+	cp build/flow_tile/reports/asap7/rtu_tile/base/synth_stat.txt $(TILE)/1_synth.stat.rpt
+
+$(TILE)/2_1_floorplan.odb: $(TILE)/1_synth.v flow/rtu_tile/floorplan.tcl
+	$(call stage,rtu_tile,floorplan)
+$(TILE)/2_2_pins.odb: $(TILE)/2_1_floorplan.odb flow/rtu_tile/pins.tcl
+	$(call stage,rtu_tile,pins)
+$(TILE)/2_3_pdn.odb: $(TILE)/2_2_pins.odb flow/rtu_tile/pdn.tcl
+	$(call stage,rtu_tile,pdn)
+$(TILE)/2_4_scan.odb: $(TILE)/2_3_pdn.odb flow/rtu_tile/scan.tcl flow/common/scan.tcl
+	$(call stage,rtu_tile,scan)
+$(TILE)/3_1_global.odb: $(TILE)/2_4_scan.odb flow/rtu_tile/place_global.tcl
+	$(call stage,rtu_tile,place_global)
+$(TILE)/3_2_repair.odb: $(TILE)/3_1_global.odb flow/rtu_tile/place_repair.tcl
+	$(call stage,rtu_tile,place_repair)
+$(TILE)/3_3_place.odb: $(TILE)/3_2_repair.odb flow/rtu_tile/place_detail.tcl
+	$(call stage,rtu_tile,place_detail)
+
+# Each timing view is written in a session with one corner, because with both loaded the fast view would get the
+# slow clock-to-output.
+$(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
+	CORNERS=slow $(call stage,rtu_tile,abstract)
+$(TILE)/rtu_tile_fast.lib: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
+	CORNERS=fast $(call stage,rtu_tile,abstract)
+
+clean-tile:
+	rm -rf $(TILE) build/flow_tile
+
+# TOP
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-macros: $(TOP)/2_2_macros.odb
+top-pdn: $(TOP)/2_3_pdn.odb
+top-scan: $(TOP)/2_4_scan.odb
+top-global: $(TOP)/3_1_global.odb
+top-repair: $(TOP)/3_2_repair.odb
+top-place: $(TOP)/3_3_place.odb
+top-route: $(TOP)/4_1_route.odb
+
+$(TOP)/1_synth.v: $(RTL) flow/rtu_top/config.mk flow/common/synth.tcl
+	@mkdir -p $(TOP)
+	rm -rf build/flow_top/results build/flow_top/objects
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rtu_top/config.mk WORK_HOME=$(CURDIR)/build/flow_top \
+		$(CURDIR)/build/flow_top/results/asap7/rtu_top/base/1_2_yosys.v
+	cp build/flow_top/results/asap7/rtu_top/base/1_2_yosys.v $@
+	cp build/flow_top/reports/asap7/rtu_top/base/synth_stat.txt $(TOP)/1_synth.stat.rpt
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_fast.lib \
+		flow/rtu_top/floorplan.tcl
+	$(call stage,rtu_top,floorplan)
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb flow/rtu_top/macros.tcl
+	$(call stage,rtu_top,macros)
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_macros.odb flow/rtu_top/pdn.tcl
+	$(call stage,rtu_top,pdn)
+$(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/rtu_top/scan.tcl flow/common/scan.tcl
+	$(call stage,rtu_top,scan)
+$(TOP)/3_1_global.odb: $(TOP)/2_4_scan.odb flow/rtu_top/place_global.tcl
+	$(call stage,rtu_top,place_global)
+$(TOP)/3_2_repair.odb: $(TOP)/3_1_global.odb flow/rtu_top/place_repair.tcl
+	$(call stage,rtu_top,place_repair)
+$(TOP)/3_3_place.odb: $(TOP)/3_2_repair.odb flow/rtu_top/place_detail.tcl
+	$(call stage,rtu_top,place_detail)
+$(TOP)/4_1_route.odb: $(TOP)/3_3_place.odb flow/rtu_top/route_global.tcl
+	$(call stage,rtu_top,route_global)
+
+clean-top:
+	rm -rf $(TOP) build/flow_top
+
+# CHECKS
+# The floorplan and scan check, then the same check on copies with one fault each, which it must catch.
+define check
+	DESIGN=$(1) PROJECT_DIR=$(CURDIR) CHECK_DB=$(2) openroad -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 \
+		| tee $(basename $(2)).check.log
+endef
+
+define check_fault
+	CHECK_SOURCE=$(2) CHECK_DB=$(basename $(2)).$(3).odb FAULT=$(3) \
+		openroad -no_init -no_splash -exit tests/cases/check_floorplan_faults.tcl > $(basename $(2)).$(3).log 2>&1
+	! DESIGN=$(1) PROJECT_DIR=$(CURDIR) CHECK_DB=$(basename $(2)).$(3).odb \
+		openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(basename $(2)).$(3).check.log 2>&1
+	grep "^FAIL $(4)" $(basename $(2)).$(3).check.log
+endef
+
+check-tile: $(TILE)/3_3_place.odb
+	$(call check,rtu_tile,$(TILE)/3_3_place.odb)
+
+check-top: $(TOP)/3_3_place.odb
+	$(call check,rtu_top,$(TOP)/3_3_place.odb)
+
+check-selftest: $(TILE)/3_1_global.odb
+	$(call check_fault,rtu_tile,$(TILE)/3_1_global.odb,pin_side,pin_sides)
+	$(call check_fault,rtu_tile,$(TILE)/3_1_global.odb,open_chain,scan_chains)
+
+early-tile: $(TILE)/3_3_place.odb
+	signoff run signoff/rtu_tile.toml --early $(TILE)/3_3_place.odb --out build/flow_early_tile
+
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/flow_early_top
+
+# The tile through global placement, whose stages stop on unmatched constraints, unconstrained endpoints, illegal
+# macros and open supplies, then the floorplan and scan check and its own fault test.
+ci-flow: $(TILE)/3_1_global.odb
+	$(call check,rtu_tile,$(TILE)/3_1_global.odb)
+	$(MAKE) --no-print-directory check-selftest

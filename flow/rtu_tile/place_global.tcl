@@ -1,0 +1,32 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/common/scan.tcl
+load_stage 2_4_scan {}
+set_dont_use $dont_use_cells
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# SYNTHESIS BUFFERS
+remove_buffers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Four chains, each over a quarter of the flops by x, leaving and ending at the north edge.
+set scan_flops [scan_flops]
+stitch_scan_chains $scan_flops 4 1 BUFx2_ASAP7_75t_L
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+global_connect
+estimate_parasitics -placement
+report_stage 3_1_global
+
+# CHECKS
+check_endpoints
+check_macros
+check_supplies
+
+save_stage 3_1_global

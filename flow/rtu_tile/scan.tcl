@@ -1,0 +1,8 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/common/scan.tcl
+load_stage 2_3_pdn {}
+
+swap_scan_flops
+global_connect
+
+save_stage 2_4_scan

@@ -1,0 +1,45 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/common/scan.tcl
+source $project_dir/flow/rtu_top/setup.tcl
+load_stage 2_4_scan $top_macros
+set_dont_use $dont_use_cells
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# SYNTHESIS BUFFERS
+remove_buffers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Sixteen chains from the south edge. Each takes a sixteenth of the top's flops by x and three tile chains, in tile
+# order, so that a chain stays on one stretch of the spine.
+set tile_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "rtu_tile"} {
+        lappend tile_names [$inst getName]
+    }
+}
+set tile_chains {}
+foreach name [lsort -dictionary $tile_names] {
+    for {set index 0} {$index < 4} {incr index} {
+        lappend tile_chains [list [[ord::get_db_block] findInst $name] $index]
+    }
+}
+stitch_top_chains [scan_flops] 16 $tile_chains BUFx2_ASAP7_75t_L DLLx1_ASAP7_75t_L
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+global_connect
+estimate_parasitics -placement
+report_stage 3_1_global
+
+# CHECKS
+check_endpoints
+check_macros
+check_supplies
+
+save_stage 3_1_global

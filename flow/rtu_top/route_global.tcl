@@ -1,0 +1,16 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/rtu_top/setup.tcl
+load_stage 3_3_place $top_macros
+
+# GLOBAL ROUTE
+# Signals may use M7 alone over the tiles, since the tiles' views block M1 to M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build_dir/4_1_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 4_1_route
+
+save_stage 4_1_route
+
+# PICTURE
+save_image -resolution 0.5 $build_dir/4_1_route.png

@@ -1,0 +1,112 @@
+// Miss queue and node request port, with the fill-queue reservation count.
+module rtu_miss_queue
+  import rtu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // MISSES FROM THE TAG COMPARE
+  input  logic [1:0] miss_valid,
+  input  logic [1:0][TILE_BITS-1:0] miss_tile,
+  input  logic [1:0][SLOT_BITS-1:0] miss_slot,
+  input  logic [1:0] miss_gen,
+  input  logic [1:0][NODE_BITS-1:0] miss_node,
+  input  logic [1:0][NODE_BITS:0] miss_address,  // node base plus node index, bits 24:0
+  output logic [$clog2(MISS_DEPTH+1)-1:0] miss_count,
+
+  input  logic [41-NODE_BITS:0] node_base_high,       // node base bits 41:24
+  input  logic [41-NODE_BITS:0] node_base_high_next,  // the same plus one
+  input  logic fill_release,  // a fill left the fill queue
+
+  // NODE REQUEST PORT
+  output logic l1_req_valid,
+  input  logic l1_req_ready,
+  output logic [41:0] l1_req_addr,
+  output logic [31:0] l1_req_tag,
+
+  output logic miss_idle
+);
+
+  localparam int POINTER_BITS = $clog2(MISS_DEPTH);
+  localparam int ENTRY_BITS = TILE_BITS + SLOT_BITS + 1 + NODE_BITS + 1 + NODE_BITS;
+
+  logic [MISS_DEPTH-1:0][ENTRY_BITS-1:0] entry_q;
+  logic [POINTER_BITS-1:0] write_q;
+  logic [POINTER_BITS-1:0] read_q;
+  logic [$clog2(MISS_DEPTH+1)-1:0] count_q;
+  logic [$clog2(FILL_DEPTH+1)-1:0] reserved_q;  // requests holding a fill-queue entry
+
+  logic [1:0][ENTRY_BITS-1:0] incoming;
+  logic [1:0] push_count;
+  logic request_valid_q;
+  logic request_fire;
+  logic request_load;
+
+  // Each entry keeps the low address bits and their carry, added in the tag-compare stage, so that the
+  // request register only selects the upper bits. The node base cannot change while a miss is queued, because
+  // a configuration beat waits for the drain.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      incoming[b] = {miss_tile[b], miss_slot[b], miss_gen[b], miss_node[b], miss_address[b]};
+    end
+  end
+
+  assign push_count = 2'(miss_valid[0]) + 2'(miss_valid[1]);
+  assign request_fire = request_valid_q && l1_req_ready;
+  assign request_load = (!request_valid_q || request_fire) && (count_q != '0)
+                        && (reserved_q < ($clog2(FILL_DEPTH+1))'(FILL_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      read_q <= '0;
+      count_q <= '0;
+      reserved_q <= '0;
+      request_valid_q <= 1'b0;
+    end else begin
+      write_q <= write_q + POINTER_BITS'(push_count);
+      if (request_load) begin
+        read_q <= read_q + 1'b1;
+      end
+      count_q <= count_q + ($clog2(MISS_DEPTH+1))'(push_count) - ($clog2(MISS_DEPTH+1))'(request_load);
+      reserved_q <= reserved_q + ($clog2(FILL_DEPTH+1))'(request_load) - ($clog2(FILL_DEPTH+1))'(fill_release);
+      if (request_load) begin
+        request_valid_q <= 1'b1;
+      end else if (request_fire) begin
+        request_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // Two misses in one cycle go to consecutive entries, bank 0 first.
+  always_ff @(posedge clk) begin
+    if (miss_valid[0]) begin
+      entry_q[write_q] <= incoming[0];
+    end
+    if (miss_valid[1]) begin
+      entry_q[write_q + POINTER_BITS'(miss_valid[0])] <= incoming[1];
+    end
+  end
+
+  // REQUEST REGISTER
+  logic [TILE_BITS-1:0] head_tile;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic head_gen;
+  logic [NODE_BITS-1:0] head_node;
+  logic head_carry;
+  logic [NODE_BITS-1:0] head_address;
+
+  assign {head_tile, head_slot, head_gen, head_node, head_carry, head_address} = entry_q[read_q];
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      l1_req_addr <= {head_carry ? node_base_high_next : node_base_high, head_address};
+      l1_req_tag <= {head_node, head_gen, head_slot, head_tile};
+    end
+  end
+
+  assign l1_req_valid = request_valid_q;
+  assign miss_count = count_q;
+  assign miss_idle = (count_q == '0) && !request_valid_q && (reserved_q == '0);
+
+endmodule

@@ -1,0 +1,812 @@
+// Self-checking top-level testbench of rtu_top, one run per +test.
+module rtu_tb;
+
+  import rtu_pkg::*;
+  import rtu_tb_pkg::*;
+
+  // CLOCK AND RESET
+  logic clk = 0;
+  logic rst_n = 0;
+  real period_ns = 1.0;
+
+  // PORTS
+  logic         sched_in_valid;
+  logic         sched_in_ready;
+  logic [255:0] sched_in_data;
+  logic         sched_out_valid;
+  logic         sched_out_ready;
+  logic [127:0] sched_out_data;
+  logic         l1_req_valid;
+  logic         l1_req_ready;
+  logic [41:0]  l1_req_addr;
+  logic [31:0]  l1_req_tag;
+  logic         l1_fill_valid;
+  logic [31:0]  l1_fill_tag;
+  logic [511:0] l1_fill_data;
+  logic         tri_req_valid;
+  logic [319:0] tri_req_data;
+  logic         tri_req_credit;
+  logic         tri_hit_valid;
+  logic [79:0]  tri_hit_data;
+  logic [15:0]  scan_out;
+  logic         scan_en = 0;
+
+  rtu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sched_in_valid  (sched_in_valid),
+    .sched_in_ready  (sched_in_ready),
+    .sched_in_data   (sched_in_data),
+    .sched_out_valid (sched_out_valid),
+    .sched_out_ready (sched_out_ready),
+    .sched_out_data  (sched_out_data),
+    .l1_req_valid    (l1_req_valid),
+    .l1_req_ready    (l1_req_ready),
+    .l1_req_addr     (l1_req_addr),
+    .l1_req_tag      (l1_req_tag),
+    .l1_fill_valid   (l1_fill_valid),
+    .l1_fill_tag     (l1_fill_tag),
+    .l1_fill_data    (l1_fill_data),
+    .tri_req_valid   (tri_req_valid),
+    .tri_req_data    (tri_req_data),
+    .tri_req_credit  (tri_req_credit),
+    .tri_hit_valid   (tri_hit_valid),
+    .tri_hit_data    (tri_hit_data),
+    .scan_en         (scan_en),
+    .scan_in         (16'h0),
+    .scan_out        (scan_out)
+  );
+
+  rtu_tb_sched u_sched (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sched_in_valid  (sched_in_valid),
+    .sched_in_ready  (sched_in_ready),
+    .sched_in_data   (sched_in_data),
+    .sched_out_valid (sched_out_valid),
+    .sched_out_ready (sched_out_ready),
+    .sched_out_data  (sched_out_data)
+  );
+
+  rtu_tb_l1 u_l1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l1_req_valid  (l1_req_valid),
+    .l1_req_ready  (l1_req_ready),
+    .l1_req_addr   (l1_req_addr),
+    .l1_req_tag    (l1_req_tag),
+    .l1_fill_valid (l1_fill_valid),
+    .l1_fill_tag   (l1_fill_tag),
+    .l1_fill_data  (l1_fill_data)
+  );
+
+  rtu_tb_tri u_tri (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tri_req_valid  (tri_req_valid),
+    .tri_req_data   (tri_req_data),
+    .tri_req_credit (tri_req_credit),
+    .tri_hit_valid  (tri_hit_valid),
+    .tri_hit_data   (tri_hit_data)
+  );
+
+  // NODE BASES
+  // Two copies of the node words, at these bases, are served by the L1 model.
+  localparam logic [41:0] BASE_A = 42'h000_0040_0000;
+  localparam logic [41:0] BASE_B = 42'h2a5_5a00_0000;
+
+  // RUN LIMITS
+  // A failing design must fail fast, since gate-level and mutant runs repeat every run.
+  localparam longint STALL_LIMIT = 4000;
+  localparam int ERROR_LIMIT = 30;
+  localparam longint CYCLE_LIMIT = 60000;
+  string test = "workload";
+  int seed = 1;
+
+  // The cycle count moves on the falling edge, so every model sees one value at a rising edge.
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+    if (work_pending() && cycle - last_progress > STALL_LIMIT) begin
+      fail({$sformatf("watchdog: no transfer on any port for %0d cycles with %0d rays unfinished, ", STALL_LIMIT,
+                      families_pending),
+            $sformatf("%0d rays in flight, %0d node and %0d leaf requests outstanding", rays_open(),
+                      l1_outstanding, tri_outstanding)});
+      foreach (inflight[i])
+        $display("  in flight: %s", ray_text(i));
+      finish_run();
+    end
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  end
+
+  function automatic bit work_pending();
+    return families_pending > 0 || send_queue.size() > 0 || has_item || continuation_queue.size() > 0;
+  endfunction
+
+  // HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reset_block(int length);
+    @(posedge clk);
+    rst_n <= 0;
+    @(posedge clk);
+    bench_reset();
+    repeat (length - 1) @(posedge clk);
+    rst_n <= 1;
+  endtask
+
+  task automatic wait_drained();
+    while (work_pending() || l1_outstanding > 0 || tri_outstanding > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    clear_case();
+    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "nodes.hex"}) ||
+        !file_exists({folder, "tris.hex"}) || !file_exists({folder, "rays.hex"}) ||
+        !file_exists({folder, "expect.hex"})) begin
+      fail($sformatf("case %s is incomplete: meta, nodes, tris, rays and expect files are needed in %s", name,
+                     folder));
+      finish_run();
+    end
+    $readmemh({folder, "meta.hex"}, meta_mem);
+    $readmemh({folder, "nodes.hex"}, node_mem);
+    $readmemh({folder, "tris.hex"}, tri_mem);
+    $readmemh({folder, "rays.hex"}, ray_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+    ray_count = int'(meta_mem[0]);
+    node_count = int'(meta_mem[1]);
+    tri_count = int'(meta_mem[2]);
+    bvh_depth = int'(meta_mem[3]);
+    index_case();
+    cross_check_expect(name);
+    $display("case %s: %0d rays, %0d node words, %0d triangles, depth %0d", name, ray_count, node_count, tri_count,
+             bvh_depth);
+    if (ray_count == 0 || ray_count > MEM_WORDS || tri_count > MEM_WORDS) begin
+      fail($sformatf("case %s has %0d rays and %0d triangles", name, ray_count, tri_count));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [31:0] case_tag(int r);
+    return ray_mem[r][256 + 79 : 256 + 48];
+  endfunction
+
+  // Queues case rays first to first + count - 1, tagged by their own tags plus an offset.
+  task automatic queue_case_rays(int first, int count, logic [31:0] tag_offset, int gap);
+    int id;
+    for (int r = first; r < first + count && r < ray_count; r++) begin
+      id = case_ray(r, case_tag(r) + tag_offset, 0);
+      queue_ray(id, gap);
+    end
+  endtask
+
+  // Queues every case ray, with a change of node base every so many rays to empty the node buffer.
+  task automatic queue_case_rays_cold(int every);
+    for (int r = 0; r < ray_count; r++) begin
+      if (r > 0 && r % every == 0)
+        queue_config(((r / every) % 2 == 1) ? BASE_B : BASE_A, 2'd0, 2'd0, 0);
+      queue_ray(case_ray(r, case_tag(r), 0), 0);
+    end
+  endtask
+
+  // END OF RUN
+  // Every port must stay quiet once the rays are in, and every check must have had its material.
+  task automatic finish_run();
+    longint quiet_from;
+    if (errors == 0) begin
+      quiet_from = last_progress;
+      repeat (200) @(posedge clk);
+      if (last_progress != quiet_from)
+        fail("a port moved after every ray had finished");
+      if (families_pending != 0)
+        fail($sformatf("%0d rays never finished", families_pending));
+      if (l1_outstanding != 0 || tri_outstanding != 0)
+        fail($sformatf("%0d node and %0d leaf requests still outstanding at the end", l1_outstanding,
+                       tri_outstanding));
+    end
+    $display("run %s: %0d cycles, %0d rays, %0d results and continuations, %0d continuations, %0d ended by any-hit,",
+             test, cycle, families_done, results_seen, continuations_seen, ended_seen);
+    $display("  %0d node requests, %0d fills, %0d leaf requests (%0d matched to one ray), %0d configurations applied",
+             l1_requests, l1_fills, tri_requests, tri_unique_matches, configs_applied);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", errors, test);
+    $finish;
+  endtask
+
+  // WORKLOAD
+  // Node tests inside the tiles are not visible at the ports, so the steady rate counts, for the rays
+  // that finish between the 25th and the 75th percentile of completions, the reference model's node
+  // tests of each ray (expected result bits 127:112), over the cycles of that window.
+  task automatic run_workload();
+    longint node_tests;
+    longint idle_from;
+    int low;
+    int high;
+    real load_start_ns;
+    real load_end_ns;
+    real idle_start_ns;
+    real idle_end_ns;
+    load_case("workload");
+    l1_mode = 0;
+    l1_latency = 20;
+    tri_mode = 0;
+    tri_latency = 8;
+    credit_delay = 0;
+    out_ready_mode = 0;
+    probe_root = int'(ray_mem[0][255:232]);
+    reset_block(8);
+
+    // Cold start with one ray, to time a fill to the first request for a child
+    queue_case_rays(0, 1, 0, 0);
+    while (probe_request_cycle < 0 && families_pending > 0)
+      @(posedge clk);
+    if (probe_fill_cycle < 0 || probe_request_cycle < 0)
+      fail($sformatf("no request for a child of root node %0d followed its fill", probe_root));
+    else
+      $display("FIGURE fill_to_request_cycles %0d", probe_request_cycle - 1 - probe_fill_cycle);
+
+    queue_case_rays(1, ray_count - 1, 0, 0);
+    wait_drained();
+
+    // Steady window
+    low = families_done / 4;
+    high = (3 * families_done) / 4;
+    if (high <= low || completion_cycle[high] <= completion_cycle[low]) begin
+      fail($sformatf("workload too small for a steady window: %0d rays", families_done));
+      return;
+    end
+    node_tests = 0;
+    for (int i = low + 1; i <= high; i++)
+      node_tests += longint'(rays[completion_family[i]].expected[127:112]);
+    load_start_ns = (real'(completion_cycle[low]) + 0.5) * period_ns;
+    load_end_ns = (real'(completion_cycle[high]) + 0.5) * period_ns;
+    $display("steady window: rays %0d to %0d of %0d, cycles %0d to %0d, %0d node tests", low + 1, high,
+             families_done, completion_cycle[low], completion_cycle[high], node_tests);
+    $display("steady window: %0d leaf requests, %0d cycles without a triangle credit, %0d with a ray held at the input",
+             completion_leaves[high] - completion_leaves[low], completion_starved[high] - completion_starved[low],
+             completion_held[high] - completion_held[low]);
+    $display("FIGURE node_tests_per_kcycle %0d",
+             (node_tests * 1000) / (completion_cycle[high] - completion_cycle[low]));
+    $display("FIGURE load_start_ns %0.1f", load_start_ns);
+    $display("FIGURE load_end_ns %0.1f", load_end_ns);
+
+    // Idle window with every ray drained
+    cycles(100);
+    idle_from = last_progress;
+    idle_start_ns = (real'(cycle) + 0.5) * period_ns;
+    cycles(2000);
+    idle_end_ns = (real'(cycle) + 0.5) * period_ns;
+    if (last_progress != idle_from)
+      fail("a port moved in the idle window");
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic run_random();
+    int half;
+    int id;
+    load_case("random");
+    gap_pct = 25;
+    out_ready_mode = 1;
+    out_ready_pct = 70;
+    l1_mode = 1;
+    l1_latency_min = 2;
+    l1_latency_max = 60;
+    l1_ready_pct = 70;
+    tri_mode = 1;
+    tri_latency_min = 1;
+    tri_latency_max = 40;
+    credit_delay = 0;
+    credit_delay_max = 12;
+    extra_credit_pct = 30;
+    l1_tag_noise = 1;
+    reset_block(8);
+
+    half = ray_count / 2;
+    for (int r = 0; r < ray_count; r++) begin
+      id = case_ray(r, case_tag(r), 0);
+      queue_ray(id, rnd_range(RNG_TEST, 0, 3));
+      add_noise_to_last();
+      // Second half with slow leaves, so that the credits run out
+      if (r == half - 1) begin
+        wait_drained();
+        cycles(60);
+        queue_config(BASE_B, 2'd0, 2'd0, 0);
+        tri_latency_min = 10;
+        tri_latency_max = 120;
+        credit_delay_max = 20;
+      end
+    end
+    wait_drained();
+  endtask
+
+  // CONFIGURATION
+
+  // Unlisted bits of a beat are ignored, so some runs fill them with noise.
+  function automatic void add_noise_to_last();
+    int last;
+    last = send_queue.size() - 1;
+    send_queue[last].beat0[7:2] = 6'(rnd(RNG_TEST));
+    if (send_queue[last].is_config)
+      send_queue[last].beat0[255:54] = 202'({7{rnd(RNG_TEST)}});
+    if (send_queue[last].beats == 2) begin
+      send_queue[last].beat1[7:2] = 6'(rnd(RNG_TEST));
+      send_queue[last].beat1[255:80] = 176'({6{rnd(RNG_TEST)}});
+    end
+  endfunction
+
+  function automatic int config_ray(int k);
+    int id;
+    id = case_ray(k % ray_count, 32'h0100_0000 + k, 1);
+    rays[id].f.flags[0] = k[0];
+    rays[id].f.flags[7:3] = 5'(rnd(RNG_TEST));
+    return id;
+  endfunction
+
+  task automatic run_config();
+    int k;
+    int id;
+    ray_fields_t f;
+    load_case("random");
+    l1_mode = 0;
+    l1_latency = 12;
+    tri_mode = 0;
+    tri_latency = 6;
+    credit_delay = 1;
+    reset_block(8);
+
+    // A configuration beat behind a ray at every delay, then rays under the new values
+    k = 0;
+    queue_config(BASE_A, 2'd0, 2'd0, 0);
+    for (int delay = 0; delay <= 20; delay++) begin
+      queue_ray(config_ray(k), 0);
+      add_noise_to_last();
+      k++;
+      queue_config(delay[0] ? BASE_B : BASE_A, 2'(delay % 4), 2'((delay / 4) % 4), delay);
+      add_noise_to_last();
+      for (int j = 0; j < 2; j++) begin
+        queue_ray(config_ray(k), 0);
+        add_noise_to_last();
+        k++;
+      end
+    end
+    wait_drained();
+    if (configs_applied < 21)
+      fail($sformatf("only %0d configuration beats took effect", configs_applied));
+    if (root_checks_passed < 10)
+      fail($sformatf("only %0d base changes were followed by a request for the root", root_checks_passed));
+
+    // Malformed sequences: none of the dropped beats may give a result
+    cycles(20);
+    f = ray_fields(ray_mem[1][255:0], ray_mem[1][511:256]);
+    f.tag = 32'h7000_0001;
+    queue_beat(second_beat(f), 2);
+    queue_beat({{254{1'b1}}, 2'd3}, 2);
+    f.tag = 32'h7000_0002;
+    queue_beat(first_beat(f), 2);
+    queue_ray(config_ray(k), 0);
+    k++;
+    queue_beat(first_beat(f), 3);
+    queue_config(BASE_B, 2'd0, 2'd0, 0);
+    queue_ray(config_ray(k), 0);
+    k++;
+    f.tag = 32'h7000_0003;
+    queue_beat(first_beat(f), 3);
+    queue_beat({202'h0, 54'h15_5555_5555_5557}, 0);
+    queue_beat(second_beat(f), 0);
+    queue_ray(config_ray(k), 4);
+    k++;
+    wait_drained();
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  task automatic wait_mid_traffic();
+    longint start;
+    start = cycle;
+    while (!(l1_outstanding > 0 && tri_outstanding > 0 && rays_open() >= 12)) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail("traffic never had node and leaf requests outstanding together");
+        return;
+      end
+    end
+    cycles(rnd_range(RNG_TEST, 0, 7));
+  endtask
+
+  // Results are held for a while first, so that some wait in the block when the reset comes. A
+  // configuration beat offered then waits for a drain that never comes, and the reset must drop it.
+  task automatic reset_in_traffic(int length, logic [31:0] next_tags, int count, bit with_config);
+    longint released;
+    int accepted;
+    longint start;
+    if (with_config) begin
+      start = cycle;
+      while ((send_queue.size() > 0 || has_item) && cycle - start < 2000)
+        @(posedge clk);
+      queue_config(BASE_B, 2'd3, 2'd1, 0);
+      while (!cfg_pending && cycle - start < 2000)
+        @(posedge clk);
+      if (!cfg_pending)
+        fail("the configuration beat before the reset was never taken");
+    end
+    out_ready_mode = 2;
+    cycles(60);
+    l1_inject_in_reset = inject_in_reset;
+    tri_inject_in_reset = inject_in_reset;
+    @(posedge clk);
+    rst_n <= 0;
+    @(posedge clk);
+    bench_reset();
+    queue_case_rays(0, count, next_tags, 0);
+    repeat (length - 1) @(posedge clk);
+    rst_n <= 1;
+    released = cycle;
+    accepted = beats_accepted;
+    while (beats_accepted == accepted) begin
+      @(posedge clk);
+      if (cycle - released > 200) begin
+        fail("no beat taken within 200 cycles after the reset");
+        return;
+      end
+    end
+    $display("reset of %0d cycles released at cycle %0d: first beat taken %0d cycles after rst_n rose", length,
+             released, cycle - released);
+    out_ready_mode = 1;
+    l1_inject_in_reset = 0;
+    tri_inject_in_reset = 0;
+  endtask
+
+  task automatic run_reset();
+    int count;
+    load_case("random");
+    count = (ray_count < 60) ? ray_count : 60;
+    out_ready_mode = 1;
+    out_ready_pct = 80;
+    l1_mode = 1;
+    l1_latency_min = 10;
+    l1_latency_max = 50;
+    tri_mode = 1;
+    tri_latency_min = 5;
+    tri_latency_max = 30;
+    credit_delay = 0;
+    credit_delay_max = 4;
+
+    // scan_en bypasses the tile clock gates. It is raised only inside a reset that outlasts it, since
+    // a shift scrambles every register.
+    @(posedge clk);
+    scan_en <= 1;
+    cycles(4);
+    scan_en <= 0;
+    reset_block(16);
+
+    queue_case_rays(0, count, 32'h1000_0000, 0);
+    wait_mid_traffic();
+    reset_in_traffic(5, 32'h2000_0000, count, 0);
+    wait_mid_traffic();
+    reset_in_traffic(2, 32'h3000_0000, count, 1);
+    wait_mid_traffic();
+    reset_in_traffic(3, 32'h4000_0000, count, 0);
+    wait_mid_traffic();
+    reset_in_traffic(9, 32'h5000_0000, count, 1);
+    wait_drained();
+  endtask
+
+  // REGISTER FILE AND REFINE
+  // Each ray of the sweep walks its own copy of a small scene along +z: the root holds a leaf whose
+  // triangle is hit at t = 3 and an internal node N1. N1 holds a near node N2 (entry 1.5) and a far
+  // node F (entry 10). N2's fill takes 200 cycles, so F can only be popped long after the leaf's hit is back,
+  // and the hit must keep F from ever being requested, wherever it lands around N1's push.
+  localparam logic [31:0] FP_MINUS_2 = 32'hc000_0000;
+  localparam logic [31:0] FP_MINUS_4 = 32'hc080_0000;
+  localparam logic [31:0] FP_8 = 32'h4100_0000;
+  localparam logic [31:0] FP_5 = 32'h40a0_0000;
+  localparam logic [31:0] FP_6 = 32'h40c0_0000;
+  localparam logic [31:0] FP_1_8 = 32'h3fe6_6666;
+
+  function automatic logic [47:0] scene_box(int z_low, int z_high);
+    return {8'(z_high), 8'd28, 8'd28, 8'(z_low), 8'd4, 8'd4};
+  endfunction
+
+  function automatic logic [31:0] internal_child(int index);
+    return {2'b01, 6'b0, 24'(index)};
+  endfunction
+
+  function automatic logic [31:0] leaf_child(int first);
+    return {2'b10, 26'(first), 4'd0};
+  endfunction
+
+  function automatic logic [511:0] scene_node(logic [47:0] box0, logic [31:0] child0, logic [47:0] box1,
+                                              logic [31:0] child1);
+    logic [511:0] node;
+    node = '0;
+    node[31:0] = FP_MINUS_2;
+    node[63:32] = FP_MINUS_2;
+    node[119:96] = {8'd124, 8'd124, 8'd124};
+    node[175:128] = box0;
+    node[223:176] = box1;
+    node[351:320] = child0;
+    node[383:352] = child1;
+    return node;
+  endfunction
+
+  function automatic logic [383:0] scene_triangle(logic [31:0] x0, logic [31:0] y0, logic [31:0] x1,
+                                                  logic [31:0] y1, logic [31:0] x2, logic [31:0] y2,
+                                                  logic [31:0] z, logic [31:0] prim);
+    return {63'h0, 1'b1, prim, z, y2, x2, z, y1, x1, z, y0, x0};
+  endfunction
+
+  function automatic void build_subtree(int n);
+    node_mem[n] = scene_node(scene_box(20, 28), leaf_child(0), scene_box(8, 160), internal_child(n + 1));
+    node_mem[n + 1] = scene_node(scene_box(12, 16), internal_child(n + 2), scene_box(80, 96),
+                                 internal_child(n + 3));
+    node_mem[n + 2] = scene_node(scene_box(13, 15), leaf_child(2), '0, '0);
+    node_mem[n + 3] = scene_node(scene_box(84, 92), leaf_child(1), '0, '0);
+  endfunction
+
+  function automatic int scene_ray(int root, real x, real y, logic [31:0] tag);
+    ray_fields_t f;
+    int id;
+    f.org = {32'h0, real_to_f32(y), real_to_f32(x)};
+    f.dir = {32'h3f80_0000, 32'h0, 32'h0};
+    f.tmin = 32'h0;
+    f.tmax = 32'h42c8_0000;
+    f.root = 24'(root);
+    f.flags = 8'h0;
+    f.tag = tag;
+    id = new_record(f, -1, -1);
+    rays[id].expect_valid = 1;
+    rays[id].expect_own = 1;
+    return id;
+  endfunction
+
+  task automatic run_refine();
+    int id;
+    int ids [4];
+    int offset;
+    int hits_early;
+    int hits_late;
+    int lowest;
+    int highest;
+    clear_case();
+    tri_mem[0] = scene_triangle(FP_MINUS_4, FP_MINUS_4, FP_MINUS_4, FP_8, FP_8, FP_MINUS_4, 32'h4040_0000, 32'd100);
+    tri_mem[1] = scene_triangle(FP_MINUS_4, FP_MINUS_4, FP_MINUS_4, FP_8, FP_8, FP_MINUS_4, 32'h4130_0000, 32'd101);
+    tri_mem[2] = scene_triangle(FP_5, FP_5, FP_5, FP_6, FP_6, FP_5, FP_1_8, 32'd102);
+    tri_count = 3;
+    for (int j = 0; j < 4; j++)
+      build_subtree(8 * j);
+    for (int r = 0; r < 48; r++)
+      build_subtree(1024 + 8 * r);
+    index_case();
+    l1_mode = 0;
+    l1_latency = 6;
+    tri_mode = 0;
+    credit_delay = 0;
+    reset_block(8);
+
+    // Sweep: four rays per step on a cold buffer, leaf latencies 1 to 96
+    hits_early = 0;
+    hits_late = 0;
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    for (int j = 0; j < 4; j++) begin
+      forbidden_node[8 * j + 3] = 1;
+      l1_node_latency[8 * j + 2] = 200;
+    end
+    for (int step = 0; step < 24; step++) begin
+      queue_config(step[0] ? BASE_B : BASE_A, 2'd0, 2'd0, 0);
+      for (int j = 0; j < 4; j++) begin
+        ids[j] = scene_ray(8 * j, -1.0 + 0.5 * j, -0.25, 32'h0500_0000 + 4 * step + j);
+        rays[ids[j]].tri_latency = 1 + step + 24 * j;
+        node_owner[8 * j + 2] = ids[j];
+        queue_ray(ids[j], 0);
+      end
+      wait_drained();
+      for (int j = 0; j < 4; j++) begin
+        if (rays[ids[j]].first_hit_cycle < 0 || rays[ids[j]].child_request_cycle < 0) begin
+          fail($sformatf("%s: no hit returned or no request for N2", ray_text(ids[j])));
+          continue;
+        end
+        offset = int'(rays[ids[j]].first_hit_cycle - rays[ids[j]].child_request_cycle);
+        if (offset < 0)
+          hits_early++;
+        else
+          hits_late++;
+        if (offset < lowest)
+          lowest = offset;
+        if (offset > highest)
+          highest = offset;
+      end
+    end
+    $display("refine sweep: leaf hit returned %0d to %0d cycles after the request for N2, %0d before and %0d after",
+             lowest, highest, hits_early, hits_late);
+    if (hits_early == 0 || hits_late == 0)
+      fail("the sweep did not move the leaf hit across N1's push");
+    $display("FIGURE refine_sweeps %0d", hits_early + hits_late);
+
+    // All slots busy, so pushes, tester reads, leaf sends and hits of one tile meet in one cycle
+    forbidden_node.delete();
+    l1_node_latency.delete();
+    node_owner.delete();
+    out_ready_mode = 1;
+    out_ready_pct = 85;
+    tri_mode = 1;
+    for (int round = 0; round < 4; round++) begin
+      l1_latency = 2 + 3 * round;
+      tri_latency_min = 1;
+      tri_latency_max = 4 + 8 * round;
+      queue_config(round[0] ? BASE_A : BASE_B, 2'd0, 2'd0, 0);
+      for (int r = 0; r < 48; r++) begin
+        id = scene_ray(1024 + 8 * r, -1.2 + 0.05 * r, 0.3, 32'h0600_0000 + 64 * round + r);
+        queue_ray(id, 0);
+      end
+      wait_drained();
+    end
+  endtask
+
+  // SPILL, REFILL AND CONTINUATIONS
+  bit pressure_on = 0;
+
+  task automatic apply_pressure();
+    while (pressure_on) begin
+      out_ready_mode = 2;
+      credit_hold = 1;
+      cycles(1000);
+      credit_hold = 0;
+      cycles(400);
+      out_ready_mode = 1;
+      out_ready_pct = 50;
+      cycles(600);
+    end
+    out_ready_mode = 0;
+    credit_hold = 0;
+  endtask
+
+  task automatic run_deep();
+    load_case("deep");
+    l1_mode = 1;
+    l1_latency_min = 4;
+    l1_latency_max = 40;
+    tri_mode = 1;
+    tri_latency_min = 2;
+    tri_latency_max = 30;
+    credit_delay = 0;
+    credit_delay_max = 3;
+    extra_credit_pct = 50;
+    reset_block(8);
+    cycles(40);
+    extra_credit_pct = 0;
+    queue_case_rays_cold(22);
+    pressure_on = 1;
+    fork
+      apply_pressure();
+    join_none
+    wait_drained();
+    pressure_on = 0;
+    if (continuations_seen == 0)
+      fail("the deep case returned no continuation, so a full spill region was never reached");
+    $display("deep: %0d continuations, %0d results with the continued flag", continuations_seen, continued_results);
+  endtask
+
+  // ANY-HIT
+  task automatic run_anyhit();
+    load_case("anyhit");
+    out_ready_mode = 1;
+    out_ready_pct = 90;
+    l1_mode = 1;
+    l1_latency_min = 10;
+    l1_latency_max = 60;
+    tri_mode = 1;
+    tri_latency_min = 1;
+    tri_latency_max = 50;
+    credit_delay = 0;
+    credit_delay_max = 6;
+    reset_block(8);
+    queue_case_rays_cold(32);
+    wait_drained();
+    if (ended_seen == 0)
+      fail("no ray was ended by an any-hit");
+  endtask
+
+  // NUMERIC EDGES
+  task automatic run_edges();
+    load_case("edges");
+    l1_mode = 0;
+    l1_latency = 10;
+    tri_mode = 0;
+    tri_latency = 6;
+    reset_block(8);
+    queue_case_rays(0, ray_count, 0, 0);
+    wait_drained();
+  endtask
+
+  // NODE-BUFFER CONFLICTS
+  task automatic run_conflict();
+    load_case("conflict");
+    l1_mode = 2;
+    l1_batch_wait = 16;
+    l1_tag_noise = 1;
+    l1_ready_pct = 60;
+    tri_mode = 0;
+    tri_latency = 4;
+    reset_block(8);
+    queue_case_rays(0, ray_count, 0, 0);
+    wait_drained();
+  endtask
+
+  // RESULT BACKPRESSURE
+  task automatic run_results_backpressure();
+    int count;
+    longint start;
+    load_case("workload");
+    count = (ray_count < 144) ? ray_count : 144;
+    l1_mode = 0;
+    l1_latency = 10;
+    tri_mode = 0;
+    tri_latency = 6;
+    out_ready_mode = 2;
+    reset_block(8);
+    queue_case_rays(0, count, 0, 0);
+
+    // Results pile up in the block until nothing moves
+    start = cycle;
+    while (cycle - last_progress < 400 && cycle - start < 6000)
+      @(posedge clk);
+    if (results_seen != 0)
+      fail("a result moved while sched_out_ready was low");
+    $display("results held: block still after %0d cycles with %0d rays dispatched", cycle - start, rays_open());
+    out_ready_mode = 0;
+    cycles(300);
+    out_ready_mode = 2;
+    cycles(1500);
+    out_ready_mode = 1;
+    out_ready_pct = 30;
+    wait_drained();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if ($test$plusargs("inject=0"))
+      inject_in_reset = 0;
+    seed_all(seed);
+    $display("run %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
+    self_test_conversions();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    case (test)
+      "workload": run_workload();
+      "random": run_random();
+      "config": run_config();
+      "reset": run_reset();
+      "refine": run_refine();
+      "deep": run_deep();
+      "anyhit": run_anyhit();
+      "edges": run_edges();
+      "conflict": run_conflict();
+      "results_backpressure": run_results_backpressure();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

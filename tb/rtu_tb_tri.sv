@@ -1,0 +1,206 @@
+// Triangle unit model: answers each leaf request once with the closest hit in the leaf.
+module rtu_tb_tri
+  import rtu_pkg::*;
+  import rtu_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         tri_req_valid,
+  input  logic [319:0] tri_req_data,
+  output logic         tri_req_credit,
+  output logic         tri_hit_valid,
+  output logic [79:0]  tri_hit_data
+);
+
+  typedef struct {
+    logic [79:0] answer;
+    longint due;
+    int ray;                    // matched record, -1 when the match is not unique
+  } answer_t;
+
+  answer_t pending [$];
+  longint credit_due [$];
+  int bound [0:255];            // record that each ray id was last matched to
+  int reset_edges = 0;
+
+  initial begin
+    tri_req_credit = 0;
+    tri_hit_valid = 0;
+    tri_hit_data = '0;
+    for (int i = 0; i < 256; i++)
+      bound[i] = -1;
+  end
+
+  // RAY MATCH
+  // The ray id is the block's own, so the request is matched to a ray in flight by its fields.
+  function automatic int match_ray(logic [319:0] data);
+    int candidates;
+    int matched;
+    int id;
+    logic [7:0] flags;
+    string reason;
+    candidates = 0;
+    matched = -1;
+    reason = "";
+    foreach (inflight[i]) begin
+      if (rays[i].f.org == data[95:0] && rays[i].f.dir == data[191:96] && rays[i].f.tmin == data[223:192]) begin
+        flags = rays[i].f.flags;
+        flags[0] = rays[i].any_hit;
+        if (data[303:296] != flags)
+          reason = $sformatf("flags %h, expected %h for %s", data[303:296], flags, ray_text(i));
+        else if (data[305:304] != rays[i].cull)
+          reason = $sformatf("cull modes %0d, expected %0d for %s", data[305:304], rays[i].cull, ray_text(i));
+        else if (!real_le(data[255:224], rays[i].f.tmax))
+          reason = $sformatf("t-max %h above the t-max %h of %s", data[255:224], rays[i].f.tmax, ray_text(i));
+        else begin
+          candidates++;
+          matched = i;
+        end
+      end
+    end
+    if (candidates == 0) begin
+      if (reason == "")
+        reason = "origin, direction and t-min match no ray in flight";
+      fail($sformatf("leaf request %h: %s", data, reason));
+      return -1;
+    end
+
+    // One ray id serves one ray until that ray's result is back.
+    id = int'(data[295:288]);
+    if (candidates == 1) begin
+      if (bound[id] >= 0 && bound[id] != matched && !rays[bound[id]].done && rays[bound[id]].epoch == epoch)
+        fail($sformatf("leaf request with ray id %h for %s, while that id still serves %s", id, ray_text(matched),
+                       ray_text(bound[id])));
+      bound[id] = matched;
+      tri_unique_matches++;
+      return matched;
+    end
+    return -1;
+  endfunction
+
+  function automatic void take_request();
+    answer_t entry;
+    leaf_answer_t answer;
+    logic [319:0] data;
+    int latency;
+    data = tri_req_data;
+    if (trace)
+      $display("%0d tri_req %h", cycle, data);
+    progress();
+    tri_requests++;
+    tri_credits--;
+    if (tri_credits < 0) begin
+      fail("tri_req_valid raised without a credit");
+      tri_credits = 0;
+    end
+    tri_outstanding++;
+    if ($isunknown(data))
+      fail("tri_req_data unknown while valid");
+    if (data[319:306] != 0 || data[287:286] != 0)
+      fail($sformatf("leaf request %h has nonzero reserved bits", data));
+    if (!leaf_known.exists(data[285:256]))
+      fail($sformatf("leaf request for leaf address %h, which no node names", data[285:256]));
+    if (int'(data[291:288]) >= TILES || int'(data[294:292]) >= SLOTS)
+      fail($sformatf("leaf request ray id %h names tile %0d slot %0d", data[295:288], data[291:288],
+                     data[294:292]));
+    if (no_ray_before_now())
+      fail($sformatf("leaf request %h with no ray in flight before this cycle", data));
+
+    entry.ray = match_ray(data);
+    answer = leaf_test(data[285:256], data[95:0], data[191:96], data[223:192], data[255:224], data[303:296],
+                       data[305:304]);
+    entry.answer = '0;
+    entry.answer[7:0] = data[295:288];
+    entry.answer[8] = answer.hit;
+    entry.answer[9] = answer.hit & answer.opaque;
+    entry.answer[41:10] = answer.hit ? answer.distance : 32'h0;
+    entry.answer[73:42] = answer.hit ? answer.prim : 32'h0;
+    if (entry.ray >= 0 && rays[entry.ray].tri_latency >= 0)
+      latency = rays[entry.ray].tri_latency;
+    else if (tri_mode == 0)
+      latency = tri_latency;
+    else
+      latency = rnd_range(RNG_TRI, tri_latency_min, tri_latency_max);
+    entry.due = cycle + longint'(latency);
+    pending.push_back(entry);
+  endfunction
+
+  function automatic int pick_answer();
+    int best;
+    best = -1;
+    foreach (pending[i])
+      if (pending[i].due <= cycle && (best < 0 || pending[i].due < pending[best].due))
+        best = i;
+    return best;
+  endfunction
+
+  function automatic int pick_credit();
+    foreach (credit_due[i])
+      if (credit_due[i] <= cycle)
+        return i;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int chosen;
+    tri_hit_valid <= 0;
+    tri_hit_data <= 80'({3{rnd(RNG_TRI)}});
+    tri_req_credit <= 0;
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= RESET_SETTLE && tri_req_valid)
+        fail("tri_req_valid high in reset");
+      tri_credits = TRI_CREDITS;
+      tri_outstanding = 0;
+      credit_due.delete();
+
+      // Stale answers offered in reset must be dropped by the block.
+      if (tri_inject_in_reset && pending.size() > 0) begin
+        tri_hit_valid <= 1;
+        tri_hit_data <= pending[0].answer;
+        void'(pending.pop_front());
+      end else if (!tri_inject_in_reset)
+        pending.delete();
+    end else begin
+      if (reset_edges > 0) begin
+        pending.delete();
+        for (int i = 0; i < 256; i++)
+          bound[i] = -1;
+      end
+      reset_edges = 0;
+      if ($isunknown(tri_req_valid))
+        fail("tri_req_valid unknown");
+      if (tri_req_valid)
+        take_request();
+      if (tri_credits == 0)
+        starved_cycles++;
+
+      chosen = pick_answer();
+      if (chosen >= 0) begin
+        if (trace)
+          $display("%0d tri_hit %h", cycle, pending[chosen].answer);
+        tri_hit_valid <= 1;
+        tri_hit_data <= pending[chosen].answer;
+        if (pending[chosen].ray >= 0 && pending[chosen].answer[8] && rays[pending[chosen].ray].first_hit_cycle < 0)
+          rays[pending[chosen].ray].first_hit_cycle = cycle;
+        pending.delete(chosen);
+        tri_outstanding--;
+        progress();
+        credit_due.push_back(cycle + longint'(rnd_range(RNG_TRI, credit_delay, credit_delay_max > credit_delay ?
+                                                        credit_delay_max : credit_delay)));
+      end
+
+      // Credits beyond TRI_CREDITS must be ignored. A spare pulse is only sent with no ray in flight,
+      // since a request already on its way out has spent a credit that the bench cannot see yet.
+      chosen = credit_hold ? -1 : pick_credit();
+      if (chosen >= 0) begin
+        tri_req_credit <= 1;
+        credit_due.delete(chosen);
+        tri_credits++;
+      end else if (!credit_hold && tri_credits == TRI_CREDITS && credit_due.size() == 0 && rays_open() == 0 &&
+                   rnd_pct(RNG_TRI, extra_credit_pct))
+        tri_req_credit <= 1;
+    end
+  end
+
+endmodule
