@@ -21,7 +21,8 @@
                  "+test=anyhit",
                  "+test=edges",
                  "+test=conflict",
-                 "+test=results_backpressure"]
+                 "+test=results_backpressure",
+                 "+test=stress +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "model/__init__.py",

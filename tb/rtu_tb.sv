@@ -333,6 +333,35 @@ module rtu_tb;
     wait_drained();
   endtask
 
+  // STRESS
+  // The throughput workload's large tree under backpressure on every link, with the node buffer
+  // emptied every 96 rays and the triangle credits withheld now and then.
+  task automatic run_stress();
+    load_case("workload");
+    gap_pct = 15;
+    out_ready_mode = 1;
+    out_ready_pct = 60;
+    l1_mode = 1;
+    l1_latency_min = 1;
+    l1_latency_max = 80;
+    l1_ready_pct = 50;
+    l1_tag_noise = 1;
+    tri_mode = 1;
+    tri_latency_min = 1;
+    tri_latency_max = 60;
+    credit_delay = 0;
+    credit_delay_max = 16;
+    reset_block(8);
+    queue_case_rays_cold(96);
+    while (work_pending()) begin
+      cycles(700);
+      credit_hold = 1;
+      cycles(150);
+      credit_hold = 0;
+    end
+    wait_drained();
+  endtask
+
   // CONFIGURATION
 
   // Unlisted bits of a beat are ignored, so some runs fill them with noise.
@@ -505,10 +534,10 @@ module rtu_tb;
   endtask
 
   // REGISTER FILE AND REFINE
-  // Each ray of the sweep walks its own copy of a small scene along +z: the root holds a leaf whose
-  // triangle is hit at t = 3 and an internal node N1. N1 holds a near node N2 (entry 1.5) and a far
-  // node F (entry 10). N2's fill takes 200 cycles, so F can only be popped long after the leaf's hit is back,
-  // and the hit must keep F from ever being requested, wherever it lands around N1's push.
+  // Each ray of the sweep walks its own copy of a small scene along +z. The root holds a leaf whose
+  // triangle is hit at t = 3 and an internal node N1, and N1 holds a near node N2 (entry 1.5) and a far
+  // node F (entry 10). N2's fill takes 200 cycles, so F could only be popped long after the leaf's hit
+  // is back, and the hit must keep F from ever being requested, wherever it lands around N1's push.
   localparam logic [31:0] FP_MINUS_2 = 32'hc000_0000;
   localparam logic [31:0] FP_MINUS_4 = 32'hc080_0000;
   localparam logic [31:0] FP_8 = 32'h4100_0000;
@@ -636,7 +665,8 @@ module rtu_tb;
       fail("the sweep did not move the leaf hit across N1's push");
     $display("FIGURE refine_sweeps %0d", hits_early + hits_late);
 
-    // All slots busy, so pushes, tester reads, leaf sends and hits of one tile meet in one cycle
+    // Every slot busy with short latencies, so that pushes, tester reads, leaf sends and hits of one tile
+    // fall in one cycle
     forbidden_node.delete();
     l1_node_latency.delete();
     node_owner.delete();
@@ -804,6 +834,7 @@ module rtu_tb;
       "edges": run_edges();
       "conflict": run_conflict();
       "results_backpressure": run_results_backpressure();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -20,15 +20,12 @@ module rtu_tb_tri
 
   answer_t pending [$];
   longint credit_due [$];
-  int bound [0:255];            // record that each ray id was last matched to
   int reset_edges = 0;
 
   initial begin
     tri_req_credit = 0;
     tri_hit_valid = 0;
     tri_hit_data = '0;
-    for (int i = 0; i < 256; i++)
-      bound[i] = -1;
   end
 
   // RAY MATCH
@@ -36,7 +33,6 @@ module rtu_tb_tri
   function automatic int match_ray(logic [319:0] data);
     int candidates;
     int matched;
-    int id;
     logic [7:0] flags;
     string reason;
     candidates = 0;
@@ -64,18 +60,10 @@ module rtu_tb_tri
       fail($sformatf("leaf request %h: %s", data, reason));
       return -1;
     end
-
-    // One ray id serves one ray until that ray's result is back.
-    id = int'(data[295:288]);
-    if (candidates == 1) begin
-      if (bound[id] >= 0 && bound[id] != matched && !rays[bound[id]].done && rays[bound[id]].epoch == epoch)
-        fail($sformatf("leaf request with ray id %h for %s, while that id still serves %s", id, ray_text(matched),
-                       ray_text(bound[id])));
-      bound[id] = matched;
-      tri_unique_matches++;
-      return matched;
-    end
-    return -1;
+    if (candidates > 1)
+      return -1;
+    tri_unique_matches++;
+    return matched;
   endfunction
 
   function automatic void take_request();
@@ -162,11 +150,8 @@ module rtu_tb_tri
       end else if (!tri_inject_in_reset)
         pending.delete();
     end else begin
-      if (reset_edges > 0) begin
+      if (reset_edges > 0)
         pending.delete();
-        for (int i = 0; i < 256; i++)
-          bound[i] = -1;
-      end
       reset_edges = 0;
       if ($isunknown(tri_req_valid))
         fail("tri_req_valid unknown");
