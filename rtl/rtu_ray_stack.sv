@@ -11,7 +11,7 @@ module rtu_ray_stack
 
   // REFINE COMPARE, CULL AND WALK END
   input  logic [SLOTS-1:0]                compare_select,  // slot of the response in the compare stage
-  input  logic [31:0]                     compare_tmax,
+  input  logic [16:0]                     compare_threshold,  // threshold of the response's distance
   input  logic [SLOTS-1:0]                cull_select,
   input  logic [31:0]                     cull_tmax,
   input  logic [SLOTS-1:0]                clear_select,
@@ -24,7 +24,7 @@ module rtu_ray_stack
   output logic [3:0]                      spill_valid,   // entries 2 to 5 of the pushing slot
   output logic [3:0][NODE_BITS-1:0]       spill_node,
   output logic [3:0][15:0]                spill_dist,
-  output logic [2:0]                      spill_number,
+  output logic [4:0][2:0]                 spill_excess,  // spills if n children are kept, for n = 0 to 4
 
   // REFILL PUSH
   input  logic [SLOTS-1:0]                refill_select,
@@ -42,6 +42,11 @@ module rtu_ray_stack
   logic [SLOTS-1:0][STACK_DEPTH-1:0]                valid;
   logic [SLOTS-1:0][STACK_DEPTH-1:0][NODE_BITS-1:0] node;
   logic [SLOTS-1:0][STACK_DEPTH-1:0][15:0] entry_dist;
+
+  // Unsigned key that orders bf16 values as numbers.
+  function automatic logic [15:0] order_key(input logic [15:0] value);
+    return value[15] ? ~value : {1'b1, value[14:0]};
+  endfunction
 
   // REFINE COMPARE
   // Each entry that the compared slot holds in the next cycle is checked against the response's
@@ -62,32 +67,13 @@ module rtu_ray_stack
     end
   end
 
-  for (genvar e = 0; e < STACK_DEPTH; e++) begin : g_compare_entry
-    logic less;
-    logic equal;
-
-    rtu_float_compare #(.A_BITS(16)) compare (
-      .a(compare_dist[e]),
-      .b(compare_tmax),
-      .less(less),
-      .equal(equal)
-    );
-
-    assign old_beyond[e] = !less & !equal;
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_compare_child
-    logic less;
-    logic equal;
-
-    rtu_float_compare #(.A_BITS(16)) compare (
-      .a(push_dist[c]),
-      .b(compare_tmax),
-      .less(less),
-      .equal(equal)
-    );
-
-    assign child_beyond[c] = !less & !equal;
+  always_comb begin
+    for (int e = 0; e < STACK_DEPTH; e++) begin
+      old_beyond[e] = {order_key(compare_dist[e]), 1'b1} > compare_threshold;
+    end
+    for (int c = 0; c < 4; c++) begin
+      child_beyond[c] = {order_key(push_dist[c]), 1'b1} > compare_threshold;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -108,7 +94,7 @@ module rtu_ray_stack
   end
 
   // The registered bits must agree with the write cycle's own order of each live entry and the new t-max.
-  function automatic logic [31:0] order_key(input logic [31:0] value);
+  function automatic logic [31:0] fp32_order(input logic [31:0] value);
     if (value[30:0] == 31'd0) begin
       return 32'h8000_0000;
     end
@@ -125,7 +111,7 @@ module rtu_ray_stack
       for (int e = 0; e < STACK_DEPTH; e++) begin
         if (cull_select[s]) begin
           cull_valid[e] = valid[s][e];
-          cull_beyond[e] = order_key({entry_dist[s][e], 16'd0}) > order_key(cull_tmax);
+          cull_beyond[e] = fp32_order({entry_dist[s][e], 16'd0}) > fp32_order(cull_tmax);
         end
       end
     end
@@ -248,8 +234,8 @@ module rtu_ray_stack
 
   // SPILL SELECTION
   // Only the four deepest old entries can fall below the stack, since at most four children land above.
-  // The number of spills is the overflow of the live old entries and the kept children, chosen by the
-  // late number of kept children from values that need only the live mask.
+  // The number of spills for each number of kept children needs only the live mask, so the late
+  // number of kept children only chooses among them.
   logic [2:0] old_total;
 
   always_comb begin
@@ -257,10 +243,10 @@ module rtu_ray_stack
     for (int e = 0; e < STACK_DEPTH; e++) begin
       old_total = old_total + 3'(old_live[e]);
     end
-    spill_number = '0;
     for (int n = 0; n <= 4; n++) begin
-      if (kept[n] && 4'(old_total) + 4'(n) > 4'(STACK_DEPTH)) begin
-        spill_number = 3'(4'(old_total) + 4'(n) - 4'(STACK_DEPTH));
+      spill_excess[n] = '0;
+      if (4'(old_total) + 4'(n) > 4'(STACK_DEPTH)) begin
+        spill_excess[n] = 3'(4'(old_total) + 4'(n) - 4'(STACK_DEPTH));
       end
     end
   end

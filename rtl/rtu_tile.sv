@@ -45,6 +45,7 @@ module rtu_tile
   logic                      cmd_valid_q;
   logic [1:0]                cmd_kind_q;
   logic [SLOT_BITS-1:0]      cmd_slot_q;
+  logic [SLOTS-1:0]          cmd_select_q;   // cmd_slot_q decoded
   logic                      cmd_gen_q;
   logic [CMD_DATA_BITS-1:0]  cmd_data_q;
   logic                      req_credit_q;
@@ -82,6 +83,9 @@ module rtu_tile
     if (cmd_valid) begin
       cmd_kind_q <= cmd_kind;
       cmd_slot_q <= cmd_slot;
+      for (int s = 0; s < SLOTS; s++) begin
+        cmd_select_q[s] <= cmd_slot == SLOT_BITS'(s);
+      end
       cmd_gen_q <= cmd_gen;
       cmd_data_q <= cmd_data;
     end
@@ -179,6 +183,7 @@ module rtu_tile
   logic [SLOTS-1:0]                stack_install;
   logic [NODE_BITS-1:0]            stack_root;
   logic [SLOTS-1:0]                stack_compare;
+  logic [16:0]                     stack_threshold;
   logic [SLOTS-1:0]                stack_cull;
   logic [SLOTS-1:0]                stack_clear;
   logic [SLOTS-1:0]                stack_push;
@@ -186,7 +191,7 @@ module rtu_tile
   logic [3:0]                      spill_valid;
   logic [3:0][NODE_BITS-1:0]       spill_node;
   logic [3:0][15:0]                spill_dist;
-  logic [2:0]                      spill_number;
+  logic [4:0][2:0]                 spill_excess;
   logic [SLOTS-1:0]                stack_refill;
   logic [SLOTS-1:0]                stack_pop;
   logic [SLOTS-1:0]                pop_ready;
@@ -206,7 +211,7 @@ module rtu_tile
     .install_select(stack_install),
     .install_node(stack_root),
     .compare_select(stack_compare),
-    .compare_tmax(cmd_data_q[31:0]),
+    .compare_threshold(stack_threshold),
     .cull_select(stack_cull),
     .cull_tmax(refine_tmax),
     .clear_select(stack_clear),
@@ -217,7 +222,7 @@ module rtu_tile
     .spill_valid(spill_valid),
     .spill_node(spill_node),
     .spill_dist(spill_dist),
-    .spill_number(spill_number),
+    .spill_excess(spill_excess),
     .refill_select(stack_refill),
     .refill_node(cmd_data_q[23:0]),
     .refill_dist(cmd_data_q[39:24]),
@@ -277,6 +282,7 @@ module rtu_tile
     .cmd_valid(cmd_valid_q),
     .cmd_kind(cmd_kind_q),
     .cmd_slot(cmd_slot_q),
+    .cmd_select(cmd_select_q),
     .cmd_gen(cmd_gen_q),
     .cmd_data(cmd_data_q),
     .sorted_valid(sorted_valid),
@@ -308,6 +314,7 @@ module rtu_tile
     .stack_install(stack_install),
     .stack_root(stack_root),
     .stack_compare(stack_compare),
+    .stack_threshold(stack_threshold),
     .stack_cull(stack_cull),
     .stack_clear(stack_clear),
     .stack_push(stack_push),
@@ -315,7 +322,7 @@ module rtu_tile
     .spill_valid(spill_valid),
     .spill_node(spill_node),
     .spill_dist(spill_dist),
-    .spill_number(spill_number),
+    .spill_excess(spill_excess),
     .stack_refill(stack_refill),
     .stack_pop(stack_pop),
     .pop_ready(pop_ready),

@@ -15,6 +15,7 @@ module rtu_tile_ctrl
   input  logic                            cmd_valid,
   input  logic [1:0]                      cmd_kind,
   input  logic [SLOT_BITS-1:0]            cmd_slot,
+  input  logic [SLOTS-1:0]                cmd_select,
   input  logic                            cmd_gen,
   input  logic [CMD_DATA_BITS-1:0]        cmd_data,
 
@@ -52,6 +53,7 @@ module rtu_tile_ctrl
   output logic [SLOTS-1:0]                stack_install,
   output logic [NODE_BITS-1:0]            stack_root,
   output logic [SLOTS-1:0]                stack_compare,
+  output logic [16:0]                     stack_threshold,
   output logic [SLOTS-1:0]                stack_cull,
   output logic [SLOTS-1:0]                stack_clear,
   output logic [SLOTS-1:0]                stack_push,
@@ -59,7 +61,7 @@ module rtu_tile_ctrl
   input  logic [3:0]                      spill_valid,
   input  logic [3:0][NODE_BITS-1:0]       spill_node,
   input  logic [3:0][15:0]                spill_dist,
-  input  logic [2:0]                      spill_number,
+  input  logic [4:0][2:0]                 spill_excess,
   output logic [SLOTS-1:0]                stack_refill,
   output logic [SLOTS-1:0]                stack_pop,
   input  logic [SLOTS-1:0]                pop_ready,
@@ -127,6 +129,20 @@ module rtu_tile_ctrl
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
+  // Unsigned key that orders bf16 values as numbers, for distances written with +0 for zero.
+  function automatic logic [15:0] order_key(input logic [15:0] value);
+    return value[15] ? ~value : {1'b1, value[14:0]};
+  endfunction
+
+  // Threshold of an FP32 t-max for bf16 distances: a distance d is within the t-max exactly when
+  // {order_key(d), 1} is at most this. The low bit is clear when the t-max lies strictly below its
+  // upper half, which is the case for a negative value with a nonzero lower half, so no carry is needed.
+  function automatic logic [16:0] threshold_key(input logic [31:0] value);
+    logic [15:0] upper;
+    upper = (value[30:0] == 31'd0) ? 16'd0 : value[31:16];
+    return {order_key(upper), !(value[31] && value[15:0] != 16'd0)};
+  endfunction
+
   // SLOT STATE
   logic [SLOTS-1:0]                       active;
   logic [SLOTS-1:0]                       generation;
@@ -154,13 +170,11 @@ module rtu_tile_ctrl
   end
 
   // COMMAND DECODE
-  logic [SLOTS-1:0] cmd_select;
   logic             cmd_live;
   logic             leaf_response;
   logic             refill_response;
   logic             compare_busy;
 
-  assign cmd_select = decode(cmd_slot);
   assign cmd_live = (cmd_select & active & ~(generation ^ {SLOTS{cmd_gen}})) != '0;
   assign install_first = cmd_valid && cmd_kind == CMD_INSTALL0 && cmd_select != '0;
   assign install_second = cmd_valid && cmd_kind == CMD_INSTALL1 && cmd_select != '0;
@@ -232,17 +246,20 @@ module rtu_tile_ctrl
 
   logic [SLOTS-1:0] refine_select;
   logic [SLOTS-1:0] end_select;
+  logic [16:0]      refine_threshold;
 
   always_ff @(posedge clk) begin
     refine_slot <= cmd_slot;
     refine_select <= cmd_select;
     refine_tmax <= cmd_data[31:0];
+    refine_threshold <= stack_threshold;
     refine_primitive <= cmd_data[63:32];
   end
 
   assign end_select = refine_select & {SLOTS{refine_end}};
 
   assign stack_compare = cmd_select;
+  assign stack_threshold = threshold_key(cmd_data[31:0]);
   assign stack_cull = refine_select & {SLOTS{refine_valid}};
   assign stack_clear = end_select;
   assign stack_refill = cmd_select & {SLOTS{refill_keep}};
@@ -265,6 +282,7 @@ module rtu_tile_ctrl
   logic [SLOT_BITS-1:0]                     push_slot;
   logic [SLOTS-1:0]                         push_select;
   logic [31:0]                              push_tmax;
+  logic [16:0]                              push_threshold;
   logic [7:0]                               push_flags;
   logic [31:0]                              push_tag;
   logic [SPILL_COUNT_BITS-1:0]              push_spill_count;
@@ -296,6 +314,7 @@ module rtu_tile_ctrl
       push_slot <= ahead_slot;
       push_select <= decode(ahead_slot);
       push_tmax <= (refine_valid && refine_slot == ahead_slot) ? refine_tmax : ahead_tmax;
+      push_threshold <= (refine_valid && refine_slot == ahead_slot) ? refine_threshold : threshold_key(ahead_tmax);
       push_flags <= ahead_flags;
       push_tag <= ahead_tag;
       push_spill_count <= ahead_spill_count;
@@ -309,13 +328,12 @@ module rtu_tile_ctrl
   end
 
   // PUSH
-  // The t-max in force is the file's, or the refine's of this cycle for the same slot. The refine's is
-  // never above the file's, so a child within it is within both.
+  // The t-max in force is the file's, or the refine's of this cycle for the same slot. Both are held
+  // as thresholds for bf16 distances, so the cull of the children is a 17-bit compare of keys.
   logic             push_forward;
   logic             push_kill;
   logic             push_valid;
-  logic [3:0]       within_file;
-  logic [3:0]       within_refine;
+  logic [16:0]      threshold_in_force;
   logic [3:0]       keep;
   logic [3:0]       push_leaf;
   logic [31:0]      tmax_in_force;
@@ -324,35 +342,35 @@ module rtu_tile_ctrl
   assign push_kill = ((push_select & ended) != '0) || (refine_end && refine_slot == push_slot);
   assign push_valid = sorted_valid & !push_kill;
   assign tmax_in_force = push_forward ? refine_tmax : push_tmax;
+  assign threshold_in_force = push_forward ? refine_threshold : push_threshold;
 
   for (genvar c = 0; c < 4; c++) begin : g_push_cull
-    logic file_child_less;
-    logic file_child_equal;
-    logic refine_child_less;
-    logic refine_child_equal;
-
-    rtu_float_compare #(.A_BITS(16)) against_file_child (
-      .a(sorted_dist[c]),
-      .b(push_tmax),
-      .less(file_child_less),
-      .equal(file_child_equal)
-    );
-
-    rtu_float_compare #(.A_BITS(16)) against_refine_child (
-      .a(sorted_dist[c]),
-      .b(refine_tmax),
-      .less(refine_child_less),
-      .equal(refine_child_equal)
-    );
-
-    assign within_file[c] = file_child_less | file_child_equal;
-    assign within_refine[c] = refine_child_less | refine_child_equal;
-    assign keep[c] = push_valid & sorted_hit[c] & (push_forward ? within_refine[c] : within_file[c]);
+    assign keep[c] = push_valid & sorted_hit[c] & ({order_key(sorted_dist[c]), 1'b1} <= threshold_in_force);
     assign stack_keep[c] = keep[c] & (sorted_type[c] == CHILD_INTERNAL);
     assign push_leaf[c] = keep[c] & (sorted_type[c] == CHILD_LEAF);
   end
 
   assign stack_push = push_select & {SLOTS{push_valid}};
+
+  // MESSAGE COUNT
+  // Leaves and spills of the push, from one-hot counts of the kept leaves and kept internal children,
+  // so that the late cull only selects among sums formed from the live mask.
+  logic [4:0] leaf_kept;
+  logic [4:0] internal_kept;
+  logic [2:0] push_count;
+
+  always_comb begin
+    leaf_kept = '0;
+    internal_kept = '0;
+    leaf_kept[count_four(push_leaf)] = 1'b1;
+    internal_kept[count_four(stack_keep)] = 1'b1;
+    push_count = '0;
+    for (int m = 0; m <= 4; m++) begin
+      for (int n = 0; n + m <= 4; n++) begin
+        push_count = push_count | ({3{leaf_kept[m] & internal_kept[n]}} & (3'(m) + spill_excess[n]));
+      end
+    end
+  end
   assign queue_return = sorted_valid;
 
   // MESSAGE BUILD REGISTER
@@ -382,7 +400,7 @@ module rtu_tile_ctrl
   end
 
   always_ff @(posedge clk) begin
-    build_count <= count_four(push_leaf) + spill_number;
+    build_count <= push_count;
     build_slot <= push_slot;
     build_select <= push_select;
     build_gen <= sorted_gen;

@@ -150,14 +150,14 @@ module rtu_tile_smoke;
   endtask
 
   task automatic install(input int slot, input int root, input logic [7:0] flags, input logic [31:0] tmax,
-                         input logic [31:0] tag);
+                         input logic [31:0] tag, input logic [31:0] tmin = 32'd0);
     command_t first;
     command_t second;
     first.due = cycle;
     first.kind = CMD_INSTALL0;
     first.slot = SLOT_BITS'(slot);
     first.gen = 1'b0;
-    first.data = {24'(root), flags, 32'd0, 96'd0};
+    first.data = {24'(root), flags, tmin, 96'd0};
     second = first;
     second.kind = CMD_INSTALL1;
     second.data = {tag, tmax, {3{INVERSE_ONE}}, {3{INVERSE_ONE}}};
@@ -396,6 +396,7 @@ module rtu_tile_smoke;
     $display("any-hit: requests%s", trace());
 
     // HIT RETURN SWEPT ACROSS THE PUSH OF THE NEXT NODE
+    // The hit lands just below the far child's entry, so that the cull is tested at its boundary.
     for (int delay = 1; delay < 40; delay++) begin
       reset_model();
       lower = '{1, 2, 0, 0};
@@ -406,14 +407,48 @@ module rtu_tile_smoke;
       add_node(52, {E, E, E, E}, '0, lower);
       add_node(53, {E, E, E, E}, '0, lower);
       forbidden[53] = 1;
-      leaf_table[32'h300] = '{1'b1, 1'b0, fp32_of(3), 32'h99, delay};
+      leaf_table[32'h300] = '{1'b1, 1'b0, 32'h407f_ffff, 32'h99, delay};
       install(1, 50, 8'h00, fp32_of(1000), 32'h100 + 32'(delay));
       wait_results(1);
       result = results[0];
-      check(result.distance == fp32_of(3) && result.status == 3'b001, $sformatf("sweep %0d result", delay));
+      check(result.distance == 32'h407f_ffff && result.status == 3'b001, $sformatf("sweep %0d result", delay));
       wait_idle();
     end
     $display("sweep: done");
+
+    // REFINE JUST BELOW A STACK ENTRY
+    reset_model();
+    lower = '{1, 4, 5, 0};
+    add_node(65, {E, I, I, L}, {30'd0, 30'd67, 30'd66, 30'h310}, lower);
+    lower = '{0, 0, 0, 0};
+    add_node(66, {E, E, E, E}, '0, lower);
+    add_node(67, {E, E, E, E}, '0, lower);
+    leaf_table[32'h310] = '{1'b1, 1'b0, 32'h409f_ffff, 32'h31, 2};
+    forbidden[67] = 1;
+    install(1, 65, 8'h00, fp32_of(1000), 32'h0000_0601);
+    wait_results(1);
+    check(results[0].distance == 32'h409f_ffff && results[0].status == 3'b001, "boundary result");
+    check(requested.size() == 2 && requested[0] == 65 && requested[1] == 66, {"boundary requests", trace()});
+    wait_idle();
+    $display("boundary: requests%s", trace());
+
+    // NEGATIVE REFINE JUST BELOW A STACK ENTRY
+    // The node's base is -8 on every axis and the ray starts at t-min -100, so the entries are negative.
+    reset_model();
+    lower = '{1, 4, 5, 0};
+    add_node(70, {E, I, I, L}, {30'd0, 30'd72, 30'd71, 30'h320}, lower);
+    node_table[70][95:0] = {3{32'hc100_0000}};
+    lower = '{0, 0, 0, 0};
+    add_node(71, {E, E, E, E}, '0, lower);
+    add_node(72, {E, E, E, E}, '0, lower);
+    leaf_table[32'h320] = '{1'b1, 1'b0, 32'hc040_0001, 32'h32, 2};
+    forbidden[72] = 1;
+    install(1, 70, 8'h00, fp32_of(1000), 32'h0000_0700, 32'hc2c8_0000);
+    wait_results(1);
+    check(results[0].distance == 32'hc040_0001 && results[0].status == 3'b001, "negative boundary result");
+    check(requested.size() == 2 && requested[0] == 70 && requested[1] == 71, {"negative boundary requests", trace()});
+    wait_idle();
+    $display("negative boundary: requests%s", trace());
 
     if (errors == 0) $display("PASS rtu_tile_smoke");
     else $display("FAIL rtu_tile_smoke: %0d errors", errors);
