@@ -251,7 +251,7 @@ Node request and fill
 
 ``l1_req_addr`` is the node base plus the node index. The L1 returns each requested node once, with the request's tag,
 in any order and with any latency. A request is sent only when a fill queue entry is reserved for its fill, so
-``l1_fill_valid`` is never refused. At most ``FILL_DEPTH`` (4) requests are outstanding.
+``l1_fill_valid`` is never refused. At most ``FILL_DEPTH`` (8) requests are outstanding.
 
 Node word
 ---------

@@ -44,10 +44,12 @@ module rtu_dispatch
 
   localparam logic [2:0] EMPTY = 3'd0;
   localparam logic [2:0] FIRST = 3'd1;
-  localparam logic [2:0] FULL = 3'd2;
-  localparam logic [2:0] WAIT = 3'd3;
-  localparam logic [2:0] READY = 3'd4;
-  localparam logic [2:0] SECOND = 3'd5;
+  localparam logic [2:0] WAIT = 3'd2;    // reciprocal running
+  localparam logic [2:0] DONE = 3'd3;    // inverse known, waiting for a slot
+  localparam logic [2:0] PLACED = 3'd4;  // ray state written, tile clock enable rising
+  localparam logic [2:0] WAKE = 3'd5;
+  localparam logic [2:0] READY = 3'd6;
+  localparam logic [2:0] SECOND = 3'd7;
 
   // PORT REGISTER
   logic beat_valid_q;
@@ -64,11 +66,15 @@ module rtu_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       beat_valid_q <= beat_push || (beat_valid_q && !beat_consume);
-      ready_q <= tiles_ready && !beat_push && !(beat_valid_q && !beat_consume);
     end
+  end
+
+  // The ready register is cleared by tiles_ready rather than by the reset, so that it can rise in
+  // the last reset cycle and the first beat moves at the first edge out of reset.
+  always_ff @(posedge clk) begin
+    ready_q <= tiles_ready && !beat_push && !(beat_valid_q && !beat_consume);
   end
 
   always_ff @(posedge clk) begin
@@ -215,33 +221,17 @@ module rtu_dispatch
     end
   end
 
-  // RECIPROCAL START AND RAY-STATE WRITE
-  logic [RAYS-1:0] reciprocal_ready;
+  // RECIPROCAL
+  // A ray register's reciprocal starts with its second beat. It is always idle then, because the
+  // register left its previous ray only after that ray's reciprocal was done.
   logic [RAYS-1:0] reciprocal_start;
   logic [RAYS-1:0] reciprocal_done;
   logic [RAYS-1:0][47:0] inverse_down;
   logic [RAYS-1:0][47:0] inverse_up;
-  logic start_found;
-  logic start_index;
-
-  always_comb begin
-    start_found = 1'b0;
-    start_index = 1'b0;
-    for (int r = RAYS - 1; r >= 0; r--) begin
-      if (state_q[r] == FULL && reciprocal_ready[r]) begin
-        start_found = 1'b1;
-        start_index = r[0];
-      end
-    end
-  end
-
-  assign state_write_request = start_found && any_free;
-  assign state_write_address = {chosen_tile, chosen_slot};
-  assign state_write_data = {tmax_q[start_index], tmin_q[start_index], direction_q[start_index], origin_q[start_index]};
 
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
-      reciprocal_start[r] = state_write_grant && (start_index == r[0]);
+      reciprocal_start[r] = load_second && (assemble_index_q == r[0]);
     end
   end
 
@@ -250,12 +240,38 @@ module rtu_dispatch
       .clk(clk),
       .rst_n(rst_n),
       .in_valid(reciprocal_start[r]),
-      .in_ready(reciprocal_ready[r]),
+      .in_ready(),
       .in_dir(direction_q[r]),
       .out_valid(reciprocal_done[r]),
       .out_inv_dn(inverse_down[r]),
       .out_inv_up(inverse_up[r])
     );
+  end
+
+  // SLOT CHOICE AND RAY-STATE WRITE
+  logic done_found;
+  logic done_index;
+  logic [RAYS-1:0] place;
+
+  always_comb begin
+    done_found = 1'b0;
+    done_index = 1'b0;
+    for (int r = RAYS - 1; r >= 0; r--) begin
+      if (state_q[r] == DONE) begin
+        done_found = 1'b1;
+        done_index = r[0];
+      end
+    end
+  end
+
+  assign state_write_request = done_found && any_free;
+  assign state_write_address = {chosen_tile, chosen_slot};
+  assign state_write_data = {tmax_q[done_index], tmin_q[done_index], direction_q[done_index], origin_q[done_index]};
+
+  always_comb begin
+    for (int r = 0; r < RAYS; r++) begin
+      place[r] = state_write_grant && (done_index == r[0]);
+    end
   end
 
   // INSTALL
@@ -322,21 +338,29 @@ module rtu_dispatch
             end
           end
           FIRST: begin
-            if (load_second && assemble_index_q == r[0]) begin
-              state_q[r] <= FULL;
+            if (reciprocal_start[r]) begin
+              state_q[r] <= WAIT;
             end else if (drop_first && assemble_index_q == r[0]) begin
               state_q[r] <= EMPTY;
             end
           end
-          FULL: begin
-            if (reciprocal_start[r]) begin
-              state_q[r] <= WAIT;
-            end
-          end
           WAIT: begin
             if (reciprocal_done[r]) begin
-              state_q[r] <= READY;
+              state_q[r] <= DONE;
             end
+          end
+          DONE: begin
+            if (place[r]) begin
+              state_q[r] <= PLACED;
+            end
+          end
+          // The tile's clock enable is registered after the slot is taken, and it must be high two
+          // cycles before the install reaches the tile, so the first beat waits two cycles here.
+          PLACED: begin
+            state_q[r] <= WAKE;
+          end
+          WAKE: begin
+            state_q[r] <= READY;
           end
           READY: begin
             if (install_grant && install_ray == r[0]) begin
@@ -365,7 +389,7 @@ module rtu_dispatch
         tmax_q[r] <= beat_q[47:16];
         tag_q[r] <= beat_q[79:48];
       end
-      if (reciprocal_start[r]) begin
+      if (place[r]) begin
         row_q[r] <= (chosen_tile >= TILE_BITS'(ROW_TILES));
         index_q[r] <= (chosen_tile >= TILE_BITS'(ROW_TILES)) ? ROW_INDEX_BITS'(chosen_tile - TILE_BITS'(ROW_TILES))
                                                              : ROW_INDEX_BITS'(chosen_tile);

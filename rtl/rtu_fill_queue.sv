@@ -79,8 +79,8 @@ module rtu_fill_queue
 
   always_ff @(posedge clk) begin
     head_row_q <= (head_tile_next >= TILE_BITS'(ROW_TILES));
-    head_index_q <= (head_tile_next >= TILE_BITS'(ROW_TILES)) ? ROW_INDEX_BITS'(head_tile_next - TILE_BITS'(ROW_TILES))
-                                                               : ROW_INDEX_BITS'(head_tile_next);
+    head_index_q <= (head_tile_next >= TILE_BITS'(ROW_TILES))
+                    ? ROW_INDEX_BITS'(head_tile_next - TILE_BITS'(ROW_TILES)) : ROW_INDEX_BITS'(head_tile_next);
     {head_node_q, head_gen_q, head_slot_q} <= head_tag_next[31:TILE_BITS];
   end
 

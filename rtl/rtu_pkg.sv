@@ -19,7 +19,7 @@ package rtu_pkg;
   localparam int REQ_CREDITS = 2;
   localparam int MSG_CREDITS = 2;
   localparam int TRI_CREDITS = 8;
-  localparam int FILL_DEPTH = 4;
+  localparam int FILL_DEPTH = 8;
   localparam int RESET_CYCLES = 4;
 
   // PORT WIDTHS
@@ -54,6 +54,6 @@ package rtu_pkg;
   localparam int ROW_INDEX_BITS = 3;
   localparam int MSG_KEEP_BITS = 99;  // message payload bits that any kind uses
   localparam int RAY_STATE_BITS = 256;
-  localparam int MISS_DEPTH = 8;
+  localparam int MISS_DEPTH = 16;
 
 endpackage

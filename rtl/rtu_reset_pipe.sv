@@ -6,12 +6,13 @@ module rtu_reset_pipe
   input  logic rst_n,
   output logic top_rst_n,
   output logic [TILES-1:0] tile_rst_n,
-  output logic tiles_ready,  // every tile register has left reset
+  output logic tiles_ready,  // top and tiles out of reset from the next edge, unless rst_n falls
   output logic reset_active
 );
 
-  // The tile registers its reset once more, so the chain here is one stage short of RESET_CYCLES.
-  localparam int STAGES = RESET_CYCLES - 1;
+  // Stage s holds rst_n as sampled s cycles before stage 0. The tile registers its reset once
+  // more, so its registers are reset at the edges that sample the last stage low.
+  localparam int STAGES = RESET_CYCLES;
 
   logic [STAGES-1:0] stage_q;
   logic [TILES-1:0] tile_q;
@@ -25,12 +26,15 @@ module rtu_reset_pipe
 
   // ONE REGISTER PER TILE
   always_ff @(posedge clk) begin
-    tile_q <= {TILES{stage_q[STAGES-2]}};
+    tile_q <= {TILES{stage_q[STAGES-3]}};
   end
 
-  assign top_rst_n = stage_q[0];
+  // The top enters reset with the first stage and leaves it with the tiles. A tile keeps running
+  // for a few cycles after the top has seen rst_n low, and its requests, messages and credits from
+  // that time must not reach a top that is already out of reset.
+  assign top_rst_n = &stage_q;
   assign tile_rst_n = tile_q;
-  assign tiles_ready = stage_q[STAGES-1];
+  assign tiles_ready = &stage_q[STAGES-2:0];
   assign reset_active = !(&stage_q);
 
 endmodule

@@ -66,12 +66,13 @@ module rtu_spine_row
 );
 
   localparam int REQUEST_BITS = SLOT_BITS + 1 + NODE_BITS;
+  localparam int REQUEST_POINTER_BITS = $clog2(REQ_CREDITS);
   localparam int MESSAGE_BITS = 3 + SLOT_BITS + 1 + MSG_KEEP_BITS;
 
   // REQUEST BUFFERS
   logic [ROW_TILES-1:0][REQ_CREDITS-1:0][REQUEST_BITS-1:0] request_q;
-  logic [ROW_TILES-1:0][$clog2(REQ_CREDITS)-1:0] request_write_q;
-  logic [ROW_TILES-1:0][$clog2(REQ_CREDITS)-1:0] request_read_q;
+  logic [ROW_TILES-1:0][REQUEST_POINTER_BITS-1:0] request_write_q;
+  logic [ROW_TILES-1:0][REQUEST_POINTER_BITS-1:0] request_read_q;
   logic [ROW_TILES-1:0][REQ_CREDITS-1:0] request_valid_q;  // one bit per entry, so a pop only clears a bit
   logic [ROW_TILES-1:0] request_credit_q;
 
@@ -90,8 +91,9 @@ module rtu_spine_row
           request_read_q[k] <= request_read_q[k] + 1'b1;
         end
         for (int e = 0; e < REQ_CREDITS; e++) begin
-          request_valid_q[k][e] <= (request_valid_q[k][e] && !(head_pop[k] && (request_read_q[k] == ($clog2(REQ_CREDITS))'(e))))
-                                   || (tile_req_valid[k] && (request_write_q[k] == ($clog2(REQ_CREDITS))'(e)));
+          request_valid_q[k][e] <= (request_valid_q[k][e]
+                                    && !(head_pop[k] && (request_read_q[k] == REQUEST_POINTER_BITS'(e))))
+                                   || (tile_req_valid[k] && (request_write_q[k] == REQUEST_POINTER_BITS'(e)));
         end
         request_credit_q[k] <= head_pop[k];
       end

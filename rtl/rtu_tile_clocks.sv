@@ -10,7 +10,7 @@ module rtu_tile_clocks
   output logic [TILES-1:0] tile_clk
 );
 
-  // The enable rises with the slot reservation, at least a reciprocal latency ahead of the
+  // The enable rises with the slot reservation, which dispatch makes two cycles ahead of the
   // install, and is held by the tile's busy until its last credit has come back.
   logic [TILES-1:0] enable_q;
 
