@@ -13,16 +13,17 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-# One OpenROAD session for each stage. $(1) is the level and $(2) the stage script.
+# One OpenROAD session for each stage. $(1) is the level, $(2) the stage script, $(3) extra environment and $(4) a
+# suffix for the log.
 define stage
 	@mkdir -p build/$(1)
-	QT_QPA_PLATFORM=offscreen DESIGN=$(1) BUILD_DIR=build/$(1) PROJECT_DIR=$(CURDIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/$(2).log
+	$(3) QT_QPA_PLATFORM=offscreen DESIGN=$(1) BUILD_DIR=build/$(1) PROJECT_DIR=$(CURDIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/$(2)$(4).log
 endef
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-route \
-	check-tile check-top check-selftest early-tile early-top ci-flow clean-tile clean-top
+	check-tile check-top check-selftest early-tile early-top ci-flow ci-early clean-tile clean-top
 
 # TILE
 tile-synth: $(TILE)/1_synth.v
@@ -33,7 +34,7 @@ tile-scan: $(TILE)/2_4_scan.odb
 tile-global: $(TILE)/3_1_global.odb
 tile-repair: $(TILE)/3_2_repair.odb
 tile-place: $(TILE)/3_3_place.odb
-tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_fast.lib
+tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_typical.lib $(TILE)/rtu_tile_fast.lib
 
 $(TILE)/1_synth.v: $(RTL) flow/rtu_tile/config.mk flow/common/synth.tcl
 	@mkdir -p $(TILE)
@@ -60,10 +61,12 @@ $(TILE)/3_3_place.odb: $(TILE)/3_2_repair.odb flow/rtu_tile/place_detail.tcl
 
 # Each timing view is written in a session with one corner, because with both loaded the fast view would get the
 # slow clock-to-output.
-$(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
-	CORNERS=slow $(call stage,rtu_tile,abstract)
+$(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib &: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
+	$(call stage,rtu_tile,abstract,CORNERS=slow,_slow)
+$(TILE)/rtu_tile_typical.lib: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
+	$(call stage,rtu_tile,abstract,CORNERS=typical,_typical)
 $(TILE)/rtu_tile_fast.lib: $(TILE)/3_3_place.odb flow/rtu_tile/abstract.tcl
-	CORNERS=fast $(call stage,rtu_tile,abstract)
+	$(call stage,rtu_tile,abstract,CORNERS=fast,_fast)
 
 clean-tile:
 	rm -rf $(TILE) build/flow_tile
@@ -88,6 +91,7 @@ $(TOP)/1_synth.v: $(RTL) flow/rtu_top/config.mk flow/common/synth.tcl
 	cp build/flow_top/reports/asap7/rtu_top/base/synth_stat.txt $(TOP)/1_synth.stat.rpt
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_fast.lib \
+		$(TILE)/rtu_tile_typical.lib \
 		flow/rtu_top/floorplan.tcl
 	$(call stage,rtu_top,floorplan)
 $(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb flow/rtu_top/macros.tcl
@@ -117,7 +121,7 @@ endef
 
 define check_fault
 	CHECK_SOURCE=$(2) CHECK_DB=$(basename $(2)).$(3).odb FAULT=$(3) \
-		openroad -no_init -no_splash -exit tests/cases/check_floorplan_faults.tcl > $(basename $(2)).$(3).log 2>&1
+		openroad -no_init -no_splash -exit tests/flow/check_floorplan_faults.tcl > $(basename $(2)).$(3).log 2>&1
 	! DESIGN=$(1) PROJECT_DIR=$(CURDIR) CHECK_DB=$(basename $(2)).$(3).odb \
 		openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(basename $(2)).$(3).check.log 2>&1
 	grep "^FAIL $(4)" $(basename $(2)).$(3).check.log
@@ -144,3 +148,8 @@ early-top: $(TOP)/1_synth.v
 ci-flow: $(TILE)/3_1_global.odb
 	$(call check,rtu_tile,$(TILE)/3_1_global.odb)
 	$(MAKE) --no-print-directory check-selftest
+
+# The early sign-off runs that CI makes: the tile on the database it placed, the top on its netlist.
+ci-early: $(TILE)/3_1_global.odb $(TOP)/1_synth.v
+	signoff run signoff/rtu_tile.toml --early $(TILE)/3_1_global.odb --out build/flow_early_tile
+	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/flow_early_top

@@ -41,6 +41,15 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
+# For the same reason the shift paths into SI and out of the chains' ends are timed for hold alone in the flow.
+# Sign-off times their setup in shift mode, at 10 ns.
+if {$mode eq "flow"} {
+    set scan_data_pins [get_pins -quiet -hierarchical */SI]
+    if {[llength $scan_data_pins]} {
+        set_false_path -setup -to $scan_data_pins
+        set_false_path -setup -to [get_ports scan_out*]
+    }
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -118,19 +118,129 @@ the ended flag. A result carries the continued flag when at least one continuati
 Every response carries the ray id {tile, slot, generation}. The generation bit of a slot changes at each install, and a
 response whose generation differs from the slot's is dropped.
 
+Pipeline and latency
+--------------------
+
+From the node-buffer read to the sorted children on the stack takes fourteen cycles, which is the architecture's bound.
+The first plan had twelve with two in hand. The box tester needed both spare cycles once its adds and multiplies were
+split into two stages each (see the run records), so the budget is now used in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bank address register, SRAM read
+   * - 1
+     - crossbar select and tag compare on the SRAM output, row-bus head register
+   * - 2
+     - mid-row spine register
+   * - 3
+     - tile node input register, tester read of the register file
+   * - 4, 5
+     - base minus origin in FP32, alignment then both directed roundings, plane offsets scaled in parallel
+   * - 6, 7
+     - bf16 add of scaled offset and difference, children 0 and 1 then children 2 and 3, two stages each
+   * - 8, 9
+     - bf16 multiply by the inverse direction, in the same order, two stages each
+   * - 10, 11
+     - slab minimum and maximum and the hit mask, children 0 and 1 then children 2 and 3
+   * - 12
+     - four-way sort
+   * - 13
+     - t-max cull and push, on the stack at the edge that ends the cycle
+
+A leaf response that reaches the tile in cycle N is compared in N+1 and written in N+2, together with the stack cull.
+The written t-max is seen by every read in the next cycle and is forwarded to a push or refill cull in its own cycle.
+The bench measures the latency at the ports, from the fill of a root node on a cold node buffer to the first request
+for one of its children (``fill_to_request_cycles``), which adds the fill scheduling, the pop and the request path to
+the fourteen cycles.
+
+Sizes
+-----
+
+``SLOTS`` is four. The first synthesis of the tile at four slots gave about 58,000 cells against the 26,000 that were
+expected, because the box tester alone (twelve bf16 adders and twelve bf16 multipliers for two children per cycle, and
+three FP32 differences with two roundings) takes about 28,000. Four is the least number of slots that the throughput
+target allows, so no setting of ``SLOTS`` brings the tile nearer 26,000, and the planned sizes are corrected instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized at four slots
+   * - ``rtu_tile``
+     - about 58,000 cells, 8,300 um2 with scan flops
+     - 58,790 cells (the run records give each run's figure)
+   * - ``rtu_top``, own logic
+     - about 35,000 cells
+     - 34,400 cells, mostly the per-tile message buffers, the fill queue and the spine registers
+   * - whole block
+     - about 730,000 placed cells
+     - twelve tiles and the top
+
+Nothing was removed to approach the old estimate. The die grows to about 970 by 335 um (see Floorplan).
+
+Verification
+------------
+
+The reference model in ``model/`` implements the box test bit for bit, the reciprocal bounds, the BVH builder, the
+traversal with stack, spill and continuation rules, and the triangle reference. ``python3 -m model generate`` writes the
+test cases in ``tests/cases``, and ``python3 -m model selftest`` checks the box test against exact rational arithmetic
+on random and cancelling cases, the reciprocal bounds, the box quantization and the traversal against brute force. Two
+wrong rounding rules are kept as negative tests that the box-test check must catch.
+
+The box tester and the reciprocal have unit benches in ``tests/units`` that compare them with the model's vectors and
+with an exact-arithmetic generator of their own. The tile and the top have smoke tests there as well.
+
+The top-level bench in ``tb/`` was written from this specification and the interface document. It drives the scheduler,
+L1 and triangle links with models of its own, checks every result against brute force (merged over continuations), and
+has the runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - throughput on the procedural scene, the cold-buffer latency, and the full-load and idle windows for power
+   * - ``random`` (two seeds)
+     - random traffic with backpressure on every link
+   * - ``config``
+     - configuration beats behind a ray at every dispatch delay (R6)
+   * - ``reset``
+     - four resets in mid-traffic and a beat offered in the first cycle after each
+   * - ``refine``
+     - a leaf response swept across the push cycle on a cold buffer (R5, R9)
+   * - ``deep``
+     - spills, refills and continuations under result and credit backpressure (R2, R4, R7, R10, S2, S3)
+   * - ``anyhit``
+     - any-hit termination with node, leaf and refill requests outstanding (R7)
+   * - ``edges``
+     - numeric edge cases (R3, S1)
+   * - ``conflict``
+     - two rays on one node-buffer entry, fills back to back and out of order (R1)
+   * - ``results_backpressure``
+     - results held until the tiles' queues fill (R8)
+   * - ``stress``
+     - the workload tree with backpressure everywhere and the buffer emptied every 96 rays
+
 Floorplan
 ---------
 
 Both levels are laid out by the scripts in ``flow/``, which find the tiles, SRAMs and clock gates by their cells and
-names. The figures below come from the first full synthesis of each level and are derived again whenever it changes.
+names. The figures below come from the current synthesis of each level and are derived again whenever it changes.
 
 Tile
 ~~~~
 
-The synthesis of ``rtu_tile`` at four slots (the RTL as of this floorplan) gave 60,946 cells with 8,605 flip-flops, or
-8,383 um2 once every flip-flop is a scan flop. At 58% starting utilization the core is 120.96 um square (snapped to
-eight rows, 2.16 um, so that mirrored copies stay on the top's rows and straps), and the die is 123.12 um square with a
-1.08 um margin. That is 2.4 times the cell area that the architecture expected, and the top grows with it.
+The synthesis of ``rtu_tile`` at four slots (the RTL as of this floorplan, with the control modules merged) gave 58,790
+cells with 8,772 flip-flops, or 8,259 um2 once every flip-flop is a scan flop. At 58% starting utilization the core is
+120.96 um square (snapped to eight rows, 2.16 um, so that mirrored copies stay on the top's rows and straps), and the
+die is 123.12 um square with a 1.08 um margin. That is about 2.4 times the cell area that the architecture expected, and
+the top grows with it.
 
 Every pin sits on the north edge as drawn, which faces the spine, on M3 and M5. The groups follow the spine's buses:
 
@@ -175,10 +285,11 @@ The top is sized from the tile's abstract:
      - 79.92
      - ray-state and spill column (16.72), 10.8 clearance for the triangle pins, dispatch, leaf, hit and result logic
 
-The core is 967.6 um wide and 332.64 um tall (two tile rows and the 86.4 um spine), and the die is 969.76 by
-334.80 um. The spine's height comes from about 1,500 wires over its worst cut. At about 27 usable tracks per um on M4
-and M6 they need 56 um of tracks, and we start at 86.4 um so that the spine is about 65% used. The first global route
-of the top then sets it (recorded in ``runs/``).
+The core is 967.6 um wide and 332.64 um tall (two tile rows and the 86.4 um spine), and the die is 969.76 by 334.80 um.
+The spine's height comes from about 1,500 wires over its worst cut. At about 27 usable tracks per um on M4 and M6 they
+need 56 um of tracks, and we start at 86.4 um so that the spine is about 65% used. The first global route of the top
+(recorded in ``runs/``) ended with no overflow, so the 86.4 um stand. Before it converged, nearly all of its overflow
+lay at the west end, where the node-buffer columns block M2 to M4, and not in the spine.
 
 The tiles stand in two rows of six. Tiles 0 to 5 form the north row, mirrored (MX) so that their pins face the spine,
 and tiles 6 to 11 the south row in R0. Tiles 0 and 6 stand at the head of the spine, next to the node buffer. The
@@ -250,13 +361,14 @@ Each level has one constraint file, read in three ways:
    * - flow
      - no ``SIGNOFF_MODE``
      - 1,000 ps
-     - free, setup from it not timed
+     - free, shift setup not timed
 
-The flow leaves ``scan_en`` free so that the shift paths through ``SI`` get hold repair. Both levels have 30 ps of
-setup and 8 ps of hold uncertainty and 5% early and late derates on cells and nets. The SRAMs, which have only a
+The flow leaves ``scan_en`` free so that the shift paths through ``SI`` get hold repair. It times neither the setup from
+``scan_en`` nor the setup into ``SI`` and ``scan_out``, which sign-off times in shift mode at 10 ns. Both levels have 30
+ps of setup and 8 ps of hold uncertainty and 5% early and late derates on cells and nets. The SRAMs, which have only a
 typical view, are derated by 10%. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF.
-Input and output delays count from the mean clock arrival at the registers (``at_mean_arrival``), with minimum delays
-of 0 ps.
+Input and output delays count from the mean clock arrival at the registers (``at_mean_arrival``), with minimum delays of
+0 ps.
 
 .. list-table:: Top budgets
    :header-rows: 1
@@ -298,5 +410,7 @@ We give the top 550 ps of each such cycle and the tile the remaining 450 ps (420
    * - every port in ``shift``
      - 4,000 ps, 40% of the period
 
-The tile's sign-off configuration holds its constraint file to these figures. The top is timed with the tile's
-Liberty view, so a tile path that needs more than its share shows there as a failing top path.
+The tile's sign-off configuration holds its constraint file to these figures. The top is timed with the tile's Liberty
+view, so a tile path that needs more than its share shows there as a failing top path. The placed tile's view bears the
+split out: its inputs need about 43 ps of setup at the pin, and its outputs change 150 to 215 ps after the clock (slow
+corner, ideal clock).

@@ -33,7 +33,7 @@ model = ["macros/fakeram_256x64.sv"]
 name = "rtu_tile"
 lef = "build/rtu_tile/rtu_tile.lef"
 gds = "build/rtu_tile/6_final.gds"
-lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
+lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", typical = "build/rtu_tile/rtu_tile_typical.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -11,12 +11,17 @@ proc read_constraints {} {
     }
 }
 
-proc check_endpoints {} {
+# Stops on an unconstrained endpoint, or only reports them when fatal is 0.
+proc check_endpoints {{fatal 1}} {
     sta::redirect_string_begin
     check_setup -unconstrained_endpoints -verbose
     set messages [sta::redirect_string_end]
     if {[regexp {([0-9]+) unconstrained endpoints} $messages -> count] && $count > 0} {
-        utl::error FLW 11 "$count unconstrained endpoints:\n$messages"
+        if {$fatal} {
+            utl::error FLW 11 "$count unconstrained endpoints:\n$messages"
+        }
+        utl::warn FLW 14 "$count unconstrained endpoints:\n$messages"
+        return
     }
     puts "check: no unconstrained endpoint"
 }

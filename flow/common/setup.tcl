@@ -50,7 +50,7 @@ proc read_views {macros} {
     set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
     define_corners {*}$corners
     foreach corner $corners {
-        foreach lib [kit_libraries [dict get {slow SS fast FF} $corner]] {
+        foreach lib [kit_libraries [dict get {slow SS typical TT fast FF} $corner]] {
             read_liberty -corner $corner $lib
         }
     }

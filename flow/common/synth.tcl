@@ -9,6 +9,11 @@ set synth_args [env_var_or_empty SYNTH_ARGS]
 synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+# Modules named in SYNTH_FLATTEN_MODULES are merged into their parents, so that ABC can restructure a control path
+# that crosses them. Their registers keep the instance path in their names.
+foreach module [env_var_or_empty SYNTH_FLATTEN_MODULES] {
+  setattr -mod -unset keep_hierarchy $module*
+}
 synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 

@@ -30,11 +30,17 @@ proc limit_slvt {share margin} {
         lassign $entry slack cell
         if {$swapped >= $excess || $slack < $margin} break
         set name [get_property $cell ref_name]
-        replace_cell $cell [string range $name 0 end-1]
+        replace_cell $cell [string range $name 0 end-2]L
         incr swapped
     }
-    puts "vt: $swapped SLVT cells swapped to LVT"
-    if {$swapped < $excess} {
-        utl::warn FLW 20 "vt: SLVT stays [expr {$excess - $swapped}] cells over [expr {$share * 100}]%"
+    set remaining 0
+    foreach cell $slvt {
+        if {[string match *_SL [get_property $cell ref_name]]} {
+            incr remaining
+        }
+    }
+    puts "vt: $swapped SLVT cells swapped to LVT, $remaining SLVT left"
+    if {$remaining > int($share * $cells)} {
+        utl::warn FLW 20 "vt: SLVT stays [expr {$remaining - int($share * $cells)}] cells over [expr {$share * 100}]%"
     }
 }

@@ -21,4 +21,6 @@ report_cell_usage -verbose -file $build_dir/3_3_place.cells.rpt
 save_stage 3_3_place
 
 # PICTURE
-save_image -resolution 0.1 $build_dir/3_3_place.png
+# Cell density, with the supply and signal wires hidden so that the picture stays small.
+save_image -width 500 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {{Heat Maps/Placement Density} true} $build_dir/3_3_place.png

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/scan.tcl
+source $project_dir/flow/common/vt.tcl
 load_stage 2_4_scan {}
 set_dont_use $dont_use_cells
 
@@ -22,6 +23,10 @@ stitch_scan_chains $scan_flops 4 1 BUFx2_ASAP7_75t_L
 buffer_ports -inputs -outputs
 global_connect
 estimate_parasitics -placement
+
+# VT SHARE
+# Synthesis maps about a quarter of the cells to SLVT. Those with 80 ps of slack go back to LVT here already.
+limit_slvt 0.24 80
 report_stage 3_1_global
 
 # CHECKS

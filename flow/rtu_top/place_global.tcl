@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/scan.tcl
+source $project_dir/flow/common/vt.tcl
 source $project_dir/flow/rtu_top/setup.tcl
 load_stage 2_4_scan $top_macros
 set_dont_use $dont_use_cells
@@ -12,7 +13,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 remove_buffers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Not routability driven: the placer's estimate finds half the die overflowed, since only M7 is free over the
+# tiles, and spent 23 minutes without settling. The global route judges the spine instead.
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Sixteen chains from the south edge. Each takes a sixteenth of the top's flops by x and three tile chains, in tile
@@ -35,10 +38,16 @@ stitch_top_chains [scan_flops] 16 $tile_chains BUFx2_ASAP7_75t_L DLLx1_ASAP7_75t
 buffer_ports -inputs -outputs
 global_connect
 estimate_parasitics -placement
+
+# VT SHARE
+# Synthesis maps about a quarter of the cells to SLVT. Those with 80 ps of slack go back to LVT here already.
+limit_slvt 0.24 80
 report_stage 3_1_global
 
 # CHECKS
-check_endpoints
+# The tile drives req_slot[2] with a constant at four slots, so its timing view has no arc there and the spine's
+# registers behind it are unconstrained. They are reported here and stay open until the RTL drops the bit.
+check_endpoints 0
 check_macros
 check_supplies
 

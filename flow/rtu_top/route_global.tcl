@@ -13,4 +13,6 @@ report_stage 4_1_route
 save_stage 4_1_route
 
 # PICTURE
-save_image -resolution 0.5 $build_dir/4_1_route.png
+# Cell density, with the supply and signal wires hidden so that the picture stays small.
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {{Heat Maps/Placement Density} true} $build_dir/4_1_route.png

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each flow run that decided something has a record here, and ``runs.csv`` holds the table of all of them: the stage
+reached, worst setup slack and TNS at the slow corner, worst hold slack, global-route overflow, DRC count, utilization,
+placed cells, cell area and run time. Until the clock tree is built, timing is placement timing with an ideal clock, and
+top-level figures rest on the tile's abstract from its placed database, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - What it decided
+   * - ``tile_place_1.rst``
+     - ``rtu_tile``
+     - first full placement; the failing paths are in the push and refine control, not in the tester
+   * - ``tile_synth_flatten.rst``
+     - ``rtu_tile``
+     - the control modules are merged at synthesis, which gains about 200 ps; the tile then places with positive slack
+   * - ``tile_place_2.rst``
+     - ``rtu_tile``
+     - the tile meets placement timing at the slow corner with 18 ps to spare, and every floorplan and scan check passes
+   * - ``top_place_1.rst``
+     - ``rtu_top``
+     - the floorplan holds every target of the check; the top routes globally with no overflow and the spine keeps its
+       86.4 um; timing is 53 ps short at placement and 482 ps short with route parasitics, on wires across the die and
+       around the west end; 24 spine registers are unconstrained behind a constant tile output

@@ -1,0 +1,8 @@
+run,level,stage_reached,setup_slack_ps,tns_ps,hold_slack_ps,overflow,drc,utilization_pct,cells,area_um2,run_time_min,note
+tile_place_1,rtu_tile,3_3_place,-121.3,-36659.6,-0.1,,,58.3,60962,8526,16.4,first full tile; SLVT 28.3% (swap step faulty); hold at ideal clock
+tile_flat_1,rtu_tile,3_3_place,47.6,0,0.4,,,56.3,57046,8232,14.8,control modules merged at synthesis; earlier RTL than tile_place_2; SLVT 24%
+tile_place_2,rtu_tile,3_3_place,18.3,0,-0.2,,,55.9,57111,8181,13.8,control modules merged; re-pipelined refine cull; SLVT 22.4%; ideal clock
+top_place_1,rtu_top,3_3_place,-53.2,-680.3,-2.1,,,7.3,57795,9243,16,tile views from placement (estimate); routability-driven placement stopped and replaced; 24 unconstrained endpoints behind tile req_slot[2]
+top_route_1a,rtu_top,4_1_route (3 congestion iterations),,,,533,,7.3,57795,9243,6,diagnostic route with -allow_congestion; overflow one track per gcell at the west end
+top_route_1,rtu_top,4_1_route,-481.7,-230950.2,-0.5,0,,7.3,57795,9243,38.2,make top-route from global placement; global route 20.8 min with 15 extra iterations; timing with global-route parasitics
+ci_flow_1,rtu_tile,3_1_global,32.9,0,0.2,,,56.7,56965,,13.5,make ci-flow from synthesis on the current RTL; checks and fault test pass; early sign-off PARTIAL
