@@ -41,6 +41,7 @@ module rtu_dispatch
 );
 
   localparam int RAYS = 2;  // ray registers, each with its own reciprocal
+  localparam int FAR_TILES = ROW_TILES / 2;  // west tiles of a row, fed by the command bus's far-half register
 
   localparam logic [2:0] EMPTY = 3'd0;
   localparam logic [2:0] FIRST = 3'd1;
@@ -355,9 +356,10 @@ module rtu_dispatch
             end
           end
           // The tile's clock enable is registered after the slot is taken, and it must be high two
-          // cycles before the install reaches the tile, so the first beat waits two cycles here.
+          // cycles before the install reaches the tile, so the first beat waits two cycles here. It
+          // waits one cycle for a west tile, since the far-half register delays the install by one.
           PLACED: begin
-            state_q[r] <= WAKE;
+            state_q[r] <= (index_q[r] < ROW_INDEX_BITS'(FAR_TILES)) ? READY : WAKE;
           end
           WAKE: begin
             state_q[r] <= READY;

@@ -45,9 +45,9 @@ module rtu_spine_row
   input  logic node_gen_in,
   input  logic [NODE_DATA_BITS-1:0] node_data_in,
   output logic [ROW_TILES-1:0] tile_node_valid,
-  output logic [SLOT_BITS-1:0] tile_node_slot,
-  output logic tile_node_gen,
-  output logic [NODE_DATA_BITS-1:0] tile_node_data,
+  output logic [ROW_TILES-1:0][SLOT_BITS-1:0] tile_node_slot,
+  output logic [ROW_TILES-1:0] tile_node_gen,
+  output logic [ROW_TILES-1:0][NODE_DATA_BITS-1:0] tile_node_data,
 
   // COMMAND BUS
   input  logic command_load,
@@ -57,10 +57,10 @@ module rtu_spine_row
   input  logic command_gen_in,
   input  logic [CMD_DATA_BITS-1:0] command_data_in,
   output logic [ROW_TILES-1:0] tile_cmd_valid,
-  output logic [1:0] tile_cmd_kind,
-  output logic [SLOT_BITS-1:0] tile_cmd_slot,
-  output logic tile_cmd_gen,
-  output logic [CMD_DATA_BITS-1:0] tile_cmd_data,
+  output logic [ROW_TILES-1:0][1:0] tile_cmd_kind,
+  output logic [ROW_TILES-1:0][SLOT_BITS-1:0] tile_cmd_slot,
+  output logic [ROW_TILES-1:0] tile_cmd_gen,
+  output logic [ROW_TILES-1:0][CMD_DATA_BITS-1:0] tile_cmd_data,
 
   output logic row_idle
 );
@@ -205,82 +205,123 @@ module rtu_spine_row
   assign {message_kind, message_slot, message_gen, message_data} = message_q;
   assign message_tile = TILE_BITS'(ROW * ROW_TILES) + TILE_BITS'(message_index_q);
 
-  // NODE BUS HEAD AND MID-ROW REGISTERS
+  // NODE BUS HEAD AND FAR-HALF REGISTERS
+  // The head register feeds the three tiles next to the node buffer and a far-half register, which
+  // feeds the other three from mid-row. A single second register for all six tiles would be placed
+  // next to the head, at the near end of its loads, and drive the whole row again.
+  localparam int HALF = ROW_TILES / 2;  // tiles on each half of the row, counted from the west
+
   logic [ROW_TILES-1:0] node_head_valid_q;
   logic [SLOT_BITS-1:0] node_head_slot_q;
   logic node_head_gen_q;
   logic [NODE_DATA_BITS-1:0] node_head_data_q;
-  logic [ROW_TILES-1:0] node_mid_valid_q;
-  logic [SLOT_BITS-1:0] node_mid_slot_q;
-  logic node_mid_gen_q;
-  logic [NODE_DATA_BITS-1:0] node_mid_data_q;
+  logic [ROW_TILES-1:HALF] node_far_valid_q;
+  logic [SLOT_BITS-1:0] node_far_slot_q;
+  logic node_far_gen_q;
+  logic [NODE_DATA_BITS-1:0] node_far_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_head_valid_q <= '0;
-      node_mid_valid_q <= '0;
+      node_far_valid_q <= '0;
     end else begin
       node_head_valid_q <= node_target;
-      node_mid_valid_q <= node_head_valid_q;
+      node_far_valid_q <= node_head_valid_q[ROW_TILES-1:HALF];
     end
   end
 
   // The head register loads on every granted access, because the hit is only known late in
-  // the cycle; the mid-row register loads only words that are forwarded.
+  // the cycle; the far-half register loads only words that are forwarded to its tiles.
   always_ff @(posedge clk) begin
     if (node_load) begin
       node_head_slot_q <= node_slot_in;
       node_head_gen_q <= node_gen_in;
       node_head_data_q <= node_data_in;
     end
-    if (|node_head_valid_q) begin
-      node_mid_slot_q <= node_head_slot_q;
-      node_mid_gen_q <= node_head_gen_q;
-      node_mid_data_q <= node_head_data_q;
+    if (|node_head_valid_q[ROW_TILES-1:HALF]) begin
+      node_far_slot_q <= node_head_slot_q;
+      node_far_gen_q <= node_head_gen_q;
+      node_far_data_q <= node_head_data_q;
     end
   end
 
-  assign tile_node_valid = node_mid_valid_q;
-  assign tile_node_slot = node_mid_slot_q;
-  assign tile_node_gen = node_mid_gen_q;
-  assign tile_node_data = node_mid_data_q;
+  always_comb begin
+    for (int k = 0; k < ROW_TILES; k++) begin
+      if (k < HALF) begin
+        tile_node_valid[k] = node_head_valid_q[k];
+        tile_node_slot[k] = node_head_slot_q;
+        tile_node_gen[k] = node_head_gen_q;
+        tile_node_data[k] = node_head_data_q;
+      end else begin
+        tile_node_valid[k] = node_far_valid_q[k];
+        tile_node_slot[k] = node_far_slot_q;
+        tile_node_gen[k] = node_far_gen_q;
+        tile_node_data[k] = node_far_data_q;
+      end
+    end
+  end
 
-  // COMMAND BUS HEAD REGISTER
-  // Commands are narrow and rare beside node words, so they reach the tiles from the head
-  // register without a mid-row stage.
-  logic [ROW_TILES-1:0] command_valid_q;
-  logic [1:0] command_kind_q;
-  logic [SLOT_BITS-1:0] command_slot_q;
-  logic command_gen_q;
-  logic [CMD_DATA_BITS-1:0] command_data_q;
+  // COMMAND BUS HEAD AND FAR-HALF REGISTERS
+  // Commands enter at the east end. The head register feeds the three east tiles and a far-half
+  // register, which feeds the three west tiles a cycle later from mid-row.
+  logic [ROW_TILES-1:0] command_head_valid_q;
+  logic [1:0] command_head_kind_q;
+  logic [SLOT_BITS-1:0] command_head_slot_q;
+  logic command_head_gen_q;
+  logic [CMD_DATA_BITS-1:0] command_head_data_q;
+  logic [HALF-1:0] command_far_valid_q;
+  logic [1:0] command_far_kind_q;
+  logic [SLOT_BITS-1:0] command_far_slot_q;
+  logic command_far_gen_q;
+  logic [CMD_DATA_BITS-1:0] command_far_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_valid_q <= '0;
+      command_head_valid_q <= '0;
+      command_far_valid_q <= '0;
     end else begin
-      command_valid_q <= command_load ? command_target : '0;
+      command_head_valid_q <= command_load ? command_target : '0;
+      command_far_valid_q <= command_head_valid_q[HALF-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_load) begin
-      command_kind_q <= command_kind_in;
-      command_slot_q <= command_slot_in;
-      command_gen_q <= command_gen_in;
-      command_data_q <= command_data_in;
+      command_head_kind_q <= command_kind_in;
+      command_head_slot_q <= command_slot_in;
+      command_head_gen_q <= command_gen_in;
+      command_head_data_q <= command_data_in;
+    end
+    if (|command_head_valid_q[HALF-1:0]) begin
+      command_far_kind_q <= command_head_kind_q;
+      command_far_slot_q <= command_head_slot_q;
+      command_far_gen_q <= command_head_gen_q;
+      command_far_data_q <= command_head_data_q;
     end
   end
 
-  assign tile_cmd_valid = command_valid_q;
-  assign tile_cmd_kind = command_kind_q;
-  assign tile_cmd_slot = command_slot_q;
-  assign tile_cmd_gen = command_gen_q;
-  assign tile_cmd_data = command_data_q;
+  always_comb begin
+    for (int k = 0; k < ROW_TILES; k++) begin
+      if (k < HALF) begin
+        tile_cmd_valid[k] = command_far_valid_q[k];
+        tile_cmd_kind[k] = command_far_kind_q;
+        tile_cmd_slot[k] = command_far_slot_q;
+        tile_cmd_gen[k] = command_far_gen_q;
+        tile_cmd_data[k] = command_far_data_q;
+      end else begin
+        tile_cmd_valid[k] = command_head_valid_q[k];
+        tile_cmd_kind[k] = command_head_kind_q;
+        tile_cmd_slot[k] = command_head_slot_q;
+        tile_cmd_gen[k] = command_head_gen_q;
+        tile_cmd_data[k] = command_head_data_q;
+      end
+    end
+  end
 
   // IDLE
   assign row_idle = !(|request_valid_q) && !(|buffer_count_q) && !message_valid_q
-                    && !(|node_head_valid_q) && !(|node_mid_valid_q)
-                    && !(|command_valid_q)
+                    && !(|node_head_valid_q) && !(|node_far_valid_q)
+                    && !(|command_head_valid_q) && !(|command_far_valid_q)
                     && !(|request_credit_q) && !(|buffer_credit_q);
 
 endmodule

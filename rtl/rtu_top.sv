@@ -77,14 +77,14 @@ module rtu_top
   logic [ROWS-1:0][ROW_TILES-1:0][MSG_DATA_BITS-1:0] msg_data;
   logic [ROWS-1:0][ROW_TILES-1:0] msg_credit;
   logic [ROWS-1:0][ROW_TILES-1:0] node_valid;
-  logic [ROWS-1:0][SLOT_BITS-1:0] node_slot;
-  logic [ROWS-1:0] node_gen;
-  logic [ROWS-1:0][NODE_DATA_BITS-1:0] node_data;
+  logic [ROWS-1:0][ROW_TILES-1:0][SLOT_BITS-1:0] node_slot;
+  logic [ROWS-1:0][ROW_TILES-1:0] node_gen;
+  logic [ROWS-1:0][ROW_TILES-1:0][NODE_DATA_BITS-1:0] node_data;
   logic [ROWS-1:0][ROW_TILES-1:0] cmd_valid;
-  logic [ROWS-1:0][1:0] cmd_kind;
-  logic [ROWS-1:0][SLOT_BITS-1:0] cmd_slot;
-  logic [ROWS-1:0] cmd_gen;
-  logic [ROWS-1:0][CMD_DATA_BITS-1:0] cmd_data;
+  logic [ROWS-1:0][ROW_TILES-1:0][1:0] cmd_kind;
+  logic [ROWS-1:0][ROW_TILES-1:0][SLOT_BITS-1:0] cmd_slot;
+  logic [ROWS-1:0][ROW_TILES-1:0] cmd_gen;
+  logic [ROWS-1:0][ROW_TILES-1:0][CMD_DATA_BITS-1:0] cmd_data;
 
   // TILES
   for (genvar i = 0; i < TILES; i++) begin : g_tile
@@ -97,14 +97,14 @@ module rtu_top
       .clk(tile_clk[i]),
       .rst_n(tile_rst_n[i]),
       .node_valid(node_valid[ROW][K]),
-      .node_slot(node_slot[ROW]),
-      .node_gen(node_gen[ROW]),
-      .node_data(node_data[ROW]),
+      .node_slot(node_slot[ROW][K]),
+      .node_gen(node_gen[ROW][K]),
+      .node_data(node_data[ROW][K]),
       .cmd_valid(cmd_valid[ROW][K]),
-      .cmd_kind(cmd_kind[ROW]),
-      .cmd_slot(cmd_slot[ROW]),
-      .cmd_gen(cmd_gen[ROW]),
-      .cmd_data(cmd_data[ROW]),
+      .cmd_kind(cmd_kind[ROW][K]),
+      .cmd_slot(cmd_slot[ROW][K]),
+      .cmd_gen(cmd_gen[ROW][K]),
+      .cmd_data(cmd_data[ROW][K]),
       .req_valid(req_valid[ROW][K]),
       .req_slot(req_slot[ROW][K]),
       .req_gen(req_gen[ROW][K]),
