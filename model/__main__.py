@@ -7,6 +7,7 @@ from pathlib import Path
 
 from .casefiles import write_case
 from .scenes import CASES as SCENES
+from .scenes import DIRECTED
 from .vectors import write_vectors
 
 TESTS = Path(__file__).resolve().parent.parent / "tests" / "model"
@@ -14,7 +15,7 @@ TESTS = Path(__file__).resolve().parent.parent / "tests" / "model"
 
 def generate():
     cases = []
-    for make in SCENES:
+    for make in SCENES + DIRECTED:
         case = make()
         results = write_case(case)
         tests = sum(result.tests for result in results)
@@ -23,7 +24,8 @@ def generate():
               f"node tests per ray {tests / len(case.rays):6.2f}  "
               f"continued {sum(result.continued for result in results)}")
         cases.append(case)
-    vectors = write_vectors(cases)
+    # The box vectors are harvested from the first cases only, so that directed cases leave them as they are.
+    vectors = write_vectors(cases[:len(SCENES)])
     print(f"boxtest    vectors {len(vectors)}")
     return 0
 

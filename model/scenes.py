@@ -370,3 +370,155 @@ def anyhit():
 
 
 CASES = (workload, random_case, edges, deep, conflict, anyhit)
+
+
+# DIRECTED ROUNDING, T-MAX AND REFINE LIMITS
+
+def sliver(soup, x, y, z):
+    """A triangle whose box holds the vertical line through (x, y) while the triangle misses it."""
+    return soup.add((x - 1.0, y - 1.0, z), (x + 1.0, y - 1.0, z), (x + 1.0, y + 0.5, z + 0.25))
+
+
+def limits():
+    soup = Soup()
+    subtrees = []
+    rays = []
+
+    # A triangle on a face of a flat leaf box, met at t = 1 = t-min. The box is only taken when the inverse is
+    # rounded outwards in both directions, since p x RD(1/d) lies below 1 for these divisors.
+    for axis in range(3):
+        for sign in (1.0, -1.0):
+            for divisor in (3.0, 5.0, 0.75):
+                plane = 8.0 * (len(subtrees) + 1)
+                corner = [0.0, 0.0, 0.0]
+                corner[axis] = plane
+                edge_u = [0.0, 0.0, 0.0]
+                edge_v = [0.0, 0.0, 0.0]
+                edge_u[(axis + 1) % 3] = 4.0
+                edge_v[(axis + 2) % 3] = 4.0
+                triangle = soup.add(tuple(corner), tuple(corner[i] + edge_u[i] for i in range(3)),
+                                    tuple(corner[i] + edge_v[i] for i in range(3)))
+                node = Inner([Leaf([triangle])])
+                subtrees.append(node)
+                origin = [1.25, 1.25, 1.25]
+                origin[axis] = plane - sign * divisor
+                direction = [0.0, 0.0, 0.0]
+                direction[axis] = sign * divisor
+                rays.append(make_ray(origin, direction, tmin=1.0, root=node))
+                rays.append(make_ray(origin, direction, tmin=1.0, tmax=1.0, root=node))
+
+    # t-max between 2^96 and 2^97, and a ray that needs a t-max above 2^100 to reach its plane
+    wall = Inner([Leaf(soup.quad((10.0, 1000.0, 1000.0), (0.0, 4.0, 0.0), (0.0, 0.0, 4.0)))])
+    subtrees.append(wall)
+    for tmax in (1.2e29, 2.0 ** 96, 2.0 ** 97 - 2.0 ** 73, 2.0 ** 104, 1.5 * 2.0 ** 103):
+        rays.append(make_ray((0.0, 1001.0, 1001.0), (2.0 ** -100, 0.0, 0.0), tmax=tmax, root=wall))
+        rays.append(make_ray((20.0, 1001.0, 1001.0), (-(2.0 ** -100), 0.0, 0.0), tmax=tmax, root=wall))
+
+    # Refines against every stack position below the top. Popping A, then A', leaves R3, R2, R1, S2 and S1 on
+    # the stack (entries 1.1 down to 0.6), deepest first. The leaf under A' hits at 1.5 while the chain under
+    # A' is walked, and the one entry that holds the hit at 1.3 must stay on the stack through that refine.
+    def flat(x, y, z):
+        return soup.add((x - 1.0, y - 1.0, z), (x + 2.0, y - 1.0, z), (x - 1.0, y + 2.0, z))
+
+    for position in range(5):
+        x = 100.0 + 4.0 * position
+        y = 2.0
+        chain = Inner([Leaf([sliver(soup, x, y, 0.45)])])
+        for z in (0.4, 0.35):
+            chain = Inner([Leaf([sliver(soup, x, y, z)]), chain])
+        entries = []
+        for k, z in enumerate((1.1, 1.05, 1.0, 0.65, 0.6)):
+            triangles = [sliver(soup, x, y, z)]
+            if k == position:
+                triangles.append(flat(x, y, 1.3))
+            entries.append(Inner([Leaf(triangles)]))
+        upper = Inner([Leaf([sliver(soup, x, y, 0.3)]), chain, Leaf([flat(x, y, 1.5)])])
+        first = Inner([upper, entries[4], entries[3], Leaf([sliver(soup, x, y, 0.2)])])
+        node = Inner([first, entries[2], entries[1], entries[0]])
+        subtrees.append(node)
+        rays.append(make_ray((x, y, 0.0), (0.0, 0.0, 1.0), tmax=(50.0, INF)[position % 2], root=node))
+
+    # Flat children 1.5 to 3 past a node base that lies 1000 from the origin, so that the plane sums add a
+    # difference and an offset whose exponents are 9 to 10 apart. Each ray meets its own child.
+    for axis in range(3):
+        for sign in (1.0, -1.0):
+            lateral = 3000.0 + 100.0 * len(subtrees)
+            base = [lateral, lateral, lateral]
+            base[axis] = 0.0
+            children = []
+            for c in range(4):
+                corner = list(base)
+                corner[axis] = 1.5 + 0.5 * c
+                corner[(axis + 1) % 3] += 10.0 * c
+                edge_u = [0.0, 0.0, 0.0]
+                edge_v = [0.0, 0.0, 0.0]
+                edge_u[(axis + 1) % 3] = 4.0
+                edge_v[(axis + 2) % 3] = 4.0
+                children.append(Leaf([soup.add(tuple(corner), tuple(corner[i] + edge_u[i] for i in range(3)),
+                                               tuple(corner[i] + edge_v[i] for i in range(3)))]))
+            node = Inner(children, base=tuple(base))
+            subtrees.append(node)
+            for c in range(4):
+                origin = list(base)
+                origin[axis] = -sign * 1000.0
+                origin[(axis + 1) % 3] += 10.0 * c + 1.0
+                origin[(axis + 2) % 3] += 1.0
+                direction = [0.0, 0.0, 0.0]
+                direction[axis] = sign
+                rays.append(make_ray(origin, direction, root=node))
+
+    # Both halves of a quad, each referenced twice, met on their shared edge: the responses of one node arrive
+    # back to back with equal distances, negative, signed zero or positive, and only the first may be taken.
+    first, second = soup.quad((300.0, 0.0, 5.0), (4.0, 0.0, 0.0), (0.0, 4.0, 0.0))
+    halves = Inner([Leaf([first]), Leaf([second])])
+    halves.children += halves.children[:]
+    subtrees.append(halves)
+    for z, dz, tmin in ((10.0, 1.0, -INF), (0.0, -1.0, -INF), (5.0, 1.0, 0.0), (5.0, -1.0, 0.0), (0.0, 1.0, 0.0),
+                        (5.0, 1.0, -0.0)):
+        rays.append(make_ray((301.0, 1.0, z), (0.0, 0.0, dz), tmin=tmin, root=halves))
+        rays.append(make_ray((302.5, 2.5, z), (0.0, 0.0, dz), tmin=tmin, tmax=5.0, root=halves))
+
+    while len(subtrees) > 1:
+        subtrees = [Inner(subtrees[i:i + 4]) for i in range(0, len(subtrees), 4)]
+    return finish("limits", subtrees[0], rays)
+
+
+# SPILL REGION
+
+def sliver_frame(soup, z, generator):
+    """A frame whose first leaf also holds a sliver, so that the leaf box spans the column the rays take."""
+    node = frame(soup, z, generator)
+    first = node.children[0]
+    return Inner([Leaf(first.triangles + [sliver(soup, 4.0, 4.0, z)])] + node.children[1:])
+
+
+def spill():
+    """A chain of bushy levels 0.24 apart, so that every entry distance stays below 2. Only the farthest frame,
+    whose entry is the first to be spilled, holds a triangle in the rays' column."""
+    generator = random.Random(9)
+    soup = Soup()
+    levels = 8
+    node = sliver_frame(soup, 0.0, generator)
+    height_next = 0.24
+    for level in range(levels - 1):
+        siblings = [sliver_frame(soup, height_next + 0.08 * k, generator) for k in range(3)]
+        if level == levels - 2:
+            cap = height_next + 0.16
+            siblings[2] = Inner(siblings[2].children[:3] + [Leaf([soup.add((3.5, 3.5, cap), (4.5, 3.5, cap),
+                                                                               (3.5, 4.5, cap))])])
+        height_next += 0.24
+        position = level % 4
+        node = Inner(siblings[:position] + [node] + siblings[position:])
+
+    rays = []
+    for n in range(96):
+        if n % 3 == 0:
+            x, y = generator.uniform(3.55, 3.95), generator.uniform(3.8, 3.95)
+        else:
+            x, y = generator.uniform(3.1, 3.4), generator.uniform(4.0, 4.4)
+        tilt = (generator.uniform(-0.01, 0.01), generator.uniform(-0.01, 0.01))
+        rays.append(make_ray((x, y, -0.25), (tilt[0], tilt[1], 1.0), tmax=(INF, 50.0)[n % 2]))
+    return finish("spill", node, rays)
+
+
+DIRECTED = (limits, spill)

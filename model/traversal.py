@@ -81,7 +81,7 @@ def effective_any_hit(scene, flags):
     return scene.any_hit_policy == 1 or (scene.any_hit_policy in (0, 3) and bool(flags & ANY_HIT))
 
 
-def trace(scene, ray, box_log=None):
+def trace(scene, ray, box_log=None, leaf_log=None):
     """Walk one ray with the tile's stack rules, applying each leaf response right after its node's push."""
     view = ray.view()
     tmin = fp32_flushed(ray.tmin)
@@ -131,6 +131,8 @@ def trace(scene, ray, box_log=None):
                 pushes.append((child.index & 0xFFFFFF, result.dists[c]))
             elif child.kind == LEAF:
                 leaves.append(child.index)
+        if leaf_log is not None:
+            leaf_log.extend(leaves)
         stack.extend(reversed(pushes))
         while len(stack) > STACK_DEPTH:
             spill = stack.pop(0)
@@ -163,14 +165,14 @@ def trace(scene, ray, box_log=None):
     return Result(ray.tag, has_hit, tmax_bits, prim, ended, bool(continuations), tests, continuations)
 
 
-def trace_merged(scene, ray, box_log=None):
+def trace_merged(scene, ray, box_log=None, leaf_log=None):
     """The ray and its continuations, traced as new rays and merged to the closest hit."""
-    result = trace(scene, ray, box_log)
+    result = trace(scene, ray, box_log, leaf_log)
     merged = replace(result, continuations=list(result.continuations))
     queue = list(result.continuations)
     while queue:
         node_index, tmax_bits = queue.pop(0)
-        extra = trace(scene, replace(ray, root=node_index, tmax=tmax_bits), box_log)
+        extra = trace(scene, replace(ray, root=node_index, tmax=tmax_bits), box_log, leaf_log)
         merged.tests += extra.tests
         queue += extra.continuations
         merged.continuations += extra.continuations
@@ -179,3 +181,31 @@ def trace_merged(scene, ray, box_log=None):
             merged.distance_bits = extra.distance_bits
             merged.prim = extra.prim
     return merged
+
+
+def reachable_leaves(scene, ray):
+    """Leaves that the box test admits under the ray's own t-min and t-max, with no refine.
+
+    Refines only remove children, so every leaf that the ray or one of its continuations sends lies in this set.
+    """
+    view = ray.view()
+    tmin = fp32_flushed(ray.tmin)
+    tmax = fp32_flushed(ray.tmax)
+    leaves = set()
+    seen = set()
+    waiting = [ray.root]
+    while waiting:
+        index = waiting.pop()
+        if index in seen:
+            continue
+        seen.add(index)
+        node = scene.node(index)
+        result = node_test(node, view, tmin, tmax)
+        for c, child in enumerate(node.children):
+            if not result.hits[c] or result.dists[c] > tmax:
+                continue
+            if child.kind == INTERNAL:
+                waiting.append(child.index & 0xFFFFFF)
+            elif child.kind == LEAF:
+                leaves.add(child.index)
+    return sorted(leaves)

@@ -123,6 +123,11 @@ module rtu_tb;
       finish_run();
   end
 
+  // The scan outputs are 0 in the RTL, in every cycle and in reset.
+  always @(posedge clk)
+    if (scan_out !== 16'h0)
+      fail($sformatf("scan_out is %h", scan_out));
+
   function automatic bit work_pending();
     return families_pending > 0 || send_queue.size() > 0 || has_item || continuation_queue.size() > 0;
   endfunction
@@ -148,13 +153,13 @@ module rtu_tb;
 
   task automatic load_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     clear_case();
     if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "nodes.hex"}) ||
         !file_exists({folder, "tris.hex"}) || !file_exists({folder, "rays.hex"}) ||
-        !file_exists({folder, "expect.hex"})) begin
-      fail($sformatf("case %s is incomplete: meta, nodes, tris, rays and expect files are needed in %s", name,
-                     folder));
+        !file_exists({folder, "expect.hex"}) || !file_exists({folder, "leaves.hex"})) begin
+      fail($sformatf("case %s is incomplete: meta, nodes, tris, rays, expect and leaves files are needed in %s",
+                     name, folder));
       finish_run();
     end
     $readmemh({folder, "meta.hex"}, meta_mem);
@@ -162,10 +167,16 @@ module rtu_tb;
     $readmemh({folder, "tris.hex"}, tri_mem);
     $readmemh({folder, "rays.hex"}, ray_mem);
     $readmemh({folder, "expect.hex"}, expect_mem);
+    $readmemh({folder, "leaves.hex"}, leaf_mem);
     ray_count = int'(meta_mem[0]);
     node_count = int'(meta_mem[1]);
     tri_count = int'(meta_mem[2]);
     bvh_depth = int'(meta_mem[3]);
+    if (int'(leaf_mem[0]) != ray_count + 1 || int'(leaf_mem[ray_count]) >= MEM_WORDS) begin
+      fail($sformatf("case %s: leaves.hex starts at word %0d and ends at %0d, not right for %0d rays", name,
+                     leaf_mem[0], leaf_mem[ray_count], ray_count));
+      finish_run();
+    end
     index_case();
     cross_check_expect(name);
     $display("case %s: %0d rays, %0d node words, %0d triangles, depth %0d", name, ray_count, node_count, tri_count,
@@ -198,6 +209,34 @@ module rtu_tb;
     end
   endtask
 
+  // TILE CHOICE
+  // With at most three rays without a result, every tile has a free slot, so the round robin must take the
+  // tile after the previous ray's. The previous ray must have found a free slot at once as well, since the
+  // two ray registers of the dispatch unit may place rays that waited for a slot out of order. A ray
+  // dispatched into an empty block takes slot 0.
+  function automatic void check_tile_choice();
+    int previous;
+    int checked;
+    checked = 0;
+    for (int id = 0; id < ray_records; id++) begin
+      previous = rays[id].previous;
+      if (!rays[id].dispatched || rays[id].tile < 0)
+        continue;
+      if (rays[id].open_before == 0 && rays[id].slot != 0)
+        fail($sformatf("%s entered an empty block but took slot %0d of tile %0d", ray_text(id), rays[id].slot,
+                       rays[id].tile));
+      if (previous < 0 || rays[previous].tile < 0 || rays[previous].epoch != rays[id].epoch ||
+          rays[previous].open_before > 2 || rays[id].open_before > 3)
+        continue;
+      checked++;
+      if (rays[id].tile != (rays[previous].tile + 1) % TILES)
+        fail($sformatf("%s took tile %0d after %s took tile %0d, with every tile free", ray_text(id), rays[id].tile,
+                       ray_text(previous), rays[previous].tile));
+    end
+    $display("  %0d tile choices checked, %0d leaf requests checked against the reachable leaves, %0d walks complete",
+             checked, leaf_checks, complete_checks);
+  endfunction
+
   // END OF RUN
   // Every port must stay quiet once the rays are in, and every check must have had its material.
   task automatic finish_run();
@@ -217,6 +256,7 @@ module rtu_tb;
              test, cycle, families_done, results_seen, continuations_seen, ended_seen);
     $display("  %0d node requests, %0d fills, %0d leaf requests (%0d matched to one ray), %0d configurations applied",
              l1_requests, l1_fills, tri_requests, tri_unique_matches, configs_applied);
+    check_tile_choice();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -728,6 +768,15 @@ module rtu_tb;
     if (continuations_seen == 0)
       fail("the deep case returned no continuation, so a full spill region was never reached");
     $display("deep: %0d continuations, %0d results with the continued flag", continuations_seen, continued_results);
+
+    // Full spill regions in every tile, with entry distances below 2
+    cycles(20);
+    load_case("spill");
+    queue_config(BASE_A, 2'd0, 2'd0, 0);
+    queue_case_rays(0, ray_count, 32'h0800_0000, 0);
+    wait_drained();
+    $display("spill: %0d continuations in all, %0d results with the continued flag", continuations_seen,
+             continued_results);
   endtask
 
   // ANY-HIT
@@ -751,6 +800,20 @@ module rtu_tb;
   endtask
 
   // NUMERIC EDGES
+  // Each ray is sent as a row of copies, so that the round robin puts a copy in every tile and both ray
+  // registers of the dispatch unit see it. With TILES x SLOTS copies in a row, copies also reach the higher
+  // slots of every tile. The copy number in the pass-through flag bits keeps most copies apart on the
+  // triangle link.
+  task automatic queue_copies(logic [31:0] tag_offset, int copies);
+    int id;
+    for (int r = 0; r < ray_count; r++)
+      for (int copy = 0; copy < copies; copy++) begin
+        id = case_ray(r, case_tag(r) + (copy << 20) + tag_offset, 0);
+        rays[id].f.flags[7:3] = 5'(copy % 32);
+        queue_ray(id, 0);
+      end
+  endtask
+
   task automatic run_edges();
     load_case("edges");
     l1_mode = 0;
@@ -758,7 +821,13 @@ module rtu_tb;
     tri_mode = 0;
     tri_latency = 6;
     reset_block(8);
-    queue_case_rays(0, ray_count, 0, 0);
+    queue_copies(0, TILES);
+    wait_drained();
+
+    // Rounding of the inverse, t-max near 2^96, refines against every stack position and equal distances
+    load_case("limits");
+    queue_config(BASE_B, 2'd0, 2'd0, 0);
+    queue_copies(32'h4000_0000, TILES * SLOTS);
     wait_drained();
   endtask
 
@@ -816,6 +885,8 @@ module rtu_tb;
     trace = $test$plusargs("trace");
     if ($test$plusargs("inject=0"))
       inject_in_reset = 0;
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases/";
     seed_all(seed);
     $display("run %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
     self_test_conversions();

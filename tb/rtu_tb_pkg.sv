@@ -27,6 +27,8 @@ package rtu_tb_pkg;
   int node_count = 0;
   int tri_count = 0;
   int bvh_depth = 0;
+  string case_root = "tests/cases/";  // +cases=FOLDER/ reads the case files from elsewhere
+  logic [31:0] leaf_mem [0:MEM_WORDS-1];  // leaves.hex: offset per ray, then sorted leaf lists
   bit node_known [0:MEM_WORDS-1];  // a root or an internal child of some node
   bit leaf_known [logic [29:0]];
   int prim_first [logic [31:0]];
@@ -58,6 +60,16 @@ package rtu_tb_pkg;
     longint dispatch_cycle;
     longint first_hit_cycle;    // first leaf response with a hit
     longint child_request_cycle;
+    logic [127:0] model_expected;  // expect.hex word of the case ray
+    int tile;                   // ray id seen on its leaf requests, -1 until known
+    int slot;
+    int previous;               // record dispatched just before this one, -1 for none
+    int open_before;            // rays without a result when this one was dispatched
+    bit order_unknown;          // a leaf request matched this ray and another one
+    bit record_hit;             // hit record built from the responses in the order sent
+    logic [31:0] record_tmax;
+    logic [31:0] record_prim;
+    bit record_ended;
     // family totals, kept in the family's own record
     int open_rays;
     bit best_hit;
@@ -90,6 +102,14 @@ package rtu_tb_pkg;
   longint held_cycles = 0;
   int epoch = 0;
   logic [31:0] continuation_tag = 32'hc000_0000;
+  int last_dispatched = -1;
+
+  // LEAVES SENT PER FAMILY
+  bit family_leaf [longint];     // {family, leaf address}
+  int family_leaf_count [int];
+  bit family_ambiguous [int];    // a leaf request matched rays of several families
+  int leaf_checks = 0;
+  int complete_checks = 0;
 
   // SEND QUEUES
   typedef struct {
@@ -479,6 +499,59 @@ package rtu_tb_pkg;
     return 0;
   endfunction
 
+  // REACHABLE LEAVES
+  // Every leaf that a ray or its continuations send lies in the set that the box test admits under the
+  // ray's own t-min and t-max. A family without a hit changes no t-max, so it sends the whole set.
+  function automatic int leaf_set_size(int case_index);
+    return int'(leaf_mem[case_index + 1]) - int'(leaf_mem[case_index]);
+  endfunction
+
+  function automatic bit leaf_reachable(int case_index, logic [29:0] leaf);
+    int low;
+    int high;
+    int middle;
+    low = int'(leaf_mem[case_index]);
+    high = int'(leaf_mem[case_index + 1]) - 1;
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (leaf_mem[middle][29:0] == leaf)
+        return 1;
+      if (leaf_mem[middle][29:0] < leaf)
+        low = middle + 1;
+      else
+        high = middle - 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void note_family_leaf(int family, logic [29:0] leaf);
+    longint key;
+    key = (longint'(family) << 32) | longint'(leaf);
+    if (family_leaf.exists(key))
+      return;
+    family_leaf[key] = 1;
+    if (family_leaf_count.exists(family))
+      family_leaf_count[family]++;
+    else
+      family_leaf_count[family] = 1;
+  endfunction
+
+  // HIT RECORD
+  // A response is taken when its distance is below the t-max in force, or equal to it while the ray has no
+  // hit, compared as real numbers. The block applies each response in the cycle it arrives, so its record
+  // follows from the responses in the order the bench sent them.
+  function automatic void apply_response(int id, logic [79:0] answer);
+    if (!answer[8] || rays[id].record_ended)
+      return;
+    if (f32_to_real(answer[41:10]) < f32_to_real(rays[id].record_tmax) ||
+        (f32_to_real(answer[41:10]) == f32_to_real(rays[id].record_tmax) && !rays[id].record_hit)) begin
+      rays[id].record_hit = 1;
+      rays[id].record_tmax = answer[41:10];
+      rays[id].record_prim = answer[73:42];
+      rays[id].record_ended = answer[9] && rays[id].any_hit;
+    end
+  endfunction
+
   // CASE LOADING
   function automatic bit file_exists(string path);
     int fd;
@@ -495,6 +568,7 @@ package rtu_tb_pkg;
       tri_mem[i] = '0;
       ray_mem[i] = '0;
       expect_mem[i] = '0;
+      leaf_mem[i] = '0;
       node_known[i] = 0;
     end
     leaf_known.delete();
@@ -630,6 +704,16 @@ package rtu_tb_pkg;
     rays[id].dispatch_cycle = -1;
     rays[id].first_hit_cycle = -1;
     rays[id].child_request_cycle = -1;
+    rays[id].model_expected = '0;
+    rays[id].tile = -1;
+    rays[id].slot = -1;
+    rays[id].previous = -1;
+    rays[id].open_before = -1;
+    rays[id].order_unknown = 0;
+    rays[id].record_hit = 0;
+    rays[id].record_tmax = f.tmax;
+    rays[id].record_prim = '0;
+    rays[id].record_ended = 0;
     rays[id].open_rays = 0;
     rays[id].best_hit = 0;
     rays[id].best_dist = '0;
@@ -707,6 +791,7 @@ package rtu_tb_pkg;
     rays[id].expect_own = own_expect;
     rays[id].expected = expect_mem[r];
     rays[id].expected[31:0] = tag;
+    rays[id].model_expected = expect_mem[r];
     return id;
   endfunction
 
@@ -722,6 +807,7 @@ package rtu_tb_pkg;
     has_item = 0;
     beat_index = 0;
     gap_left = 0;
+    last_dispatched = -1;
     cfg_base = '0;
     cfg_cull = '0;
     cfg_policy = '0;

@@ -49,6 +49,9 @@ module rtu_tb_sched
     rays[id].any_hit = effective_any_hit(rays[id].f.flags, cfg_policy);
     rays[id].cull = cfg_cull;
     rays[id].base = cfg_base;
+    rays[id].previous = last_dispatched;
+    rays[id].open_before = rays_open();
+    last_dispatched = id;
     node_known[int'(rays[id].f.root) % MEM_WORDS] = 1;
     inflight[id] = 1;
     if (rays[id].expect_valid && (rays[id].expect_own || rays[id].any_hit))
@@ -75,6 +78,26 @@ module rtu_tb_sched
       dispatch(current_item.ray);
   endfunction
 
+  // WHOLE WALK
+  // With no hit the t-max never changes, so the family sends every reachable leaf, and its stack, spill
+  // and continuations follow the reference model's walk, which applies the same rules.
+  function automatic void check_family_leaves(int family);
+    int case_index;
+    int sent;
+    case_index = rays[family].case_index;
+    if (case_index < 0 || rays[family].best_hit || family_ambiguous.exists(family))
+      return;
+    sent = family_leaf_count.exists(family) ? family_leaf_count[family] : 0;
+    complete_checks++;
+    if (sent != leaf_set_size(case_index))
+      fail($sformatf("%s found no hit but sent %0d of the %0d leaves that its box tests admit", ray_text(family),
+                     sent, leaf_set_size(case_index)));
+    if (!rays[family].model_expected[96] && rays[family].cull == 0 &&
+        (rays[family].continuations > 0) != rays[family].model_expected[98])
+      fail($sformatf("%s found no hit and returned %0d continuations, where the reference walk %s", ray_text(family),
+                     rays[family].continuations, rays[family].model_expected[98] ? "returns some" : "returns none"));
+  endfunction
+
   // FAMILY CHECK
   // A ray and all its continuations are in: the closest hit over them is the ray's answer.
   function automatic void check_family(int family);
@@ -92,6 +115,7 @@ module rtu_tb_sched
     completion_leaves.push_back(longint'(tri_requests));
     completion_starved.push_back(starved_cycles);
     completion_held.push_back(held_cycles);
+    check_family_leaves(family);
     if (!rays[family].expect_valid)
       return;
     if (rays[family].best_hit != expected[96]) begin
@@ -172,6 +196,12 @@ module rtu_tb_sched
     if (hit && !real_le(data[63:32], rays[id].f.tmax))
       fail($sformatf("result for %s has a hit at %h beyond its t-max %h", ray_text(id), data[63:32],
                      rays[id].f.tmax));
+    if (!rays[id].order_unknown &&
+        (hit != rays[id].record_hit || walk_ended != rays[id].record_ended ||
+         (hit && (data[63:32] != rays[id].record_tmax || data[95:64] != rays[id].record_prim))))
+      fail($sformatf("result for %s is hit %0d at %h primitive %h ended %0d, but its responses give %0d at %h %h %0d",
+                     ray_text(id), hit, data[63:32], data[95:64], walk_ended, rays[id].record_hit,
+                     rays[id].record_tmax, rays[id].record_prim, rays[id].record_ended));
     if (walk_ended)
       ended_seen++;
     if (data[98])

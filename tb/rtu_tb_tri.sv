@@ -29,15 +29,19 @@ module rtu_tb_tri
   end
 
   // RAY MATCH
-  // The ray id is the block's own, so the request is matched to a ray in flight by its fields.
+  // The ray id is the block's own, so the request is matched to a ray in flight by its fields. The leaf
+  // must lie in the reachable set of some matching ray, and is booked to the family when only one
+  // family matches. A unique match also tells which tile and slot hold the ray.
   function automatic int match_ray(logic [319:0] data);
-    int candidates;
-    int matched;
+    int candidates [$];
+    int families [$];
+    int family;
+    bit allowed;
     logic [7:0] flags;
+    logic [29:0] leaf;
     string reason;
-    candidates = 0;
-    matched = -1;
     reason = "";
+    leaf = data[285:256];
     foreach (inflight[i]) begin
       if (rays[i].f.org == data[95:0] && rays[i].f.dir == data[191:96] && rays[i].f.tmin == data[223:192]) begin
         flags = rays[i].f.flags;
@@ -48,22 +52,48 @@ module rtu_tb_tri
           reason = $sformatf("cull modes %0d, expected %0d for %s", data[305:304], rays[i].cull, ray_text(i));
         else if (!real_le(data[255:224], rays[i].f.tmax))
           reason = $sformatf("t-max %h above the t-max %h of %s", data[255:224], rays[i].f.tmax, ray_text(i));
-        else begin
-          candidates++;
-          matched = i;
-        end
+        else
+          candidates.push_back(i);
       end
     end
-    if (candidates == 0) begin
+    if (candidates.size() == 0) begin
       if (reason == "")
         reason = "origin, direction and t-min match no ray in flight";
       fail($sformatf("leaf request %h: %s", data, reason));
       return -1;
     end
-    if (candidates > 1)
+
+    allowed = 0;
+    foreach (candidates[k]) begin
+      family = rays[candidates[k]].family;
+      if (rays[family].case_index < 0 || leaf_reachable(rays[family].case_index, leaf))
+        allowed = 1;
+      if (!(family inside {families}))
+        families.push_back(family);
+    end
+    leaf_checks++;
+    if (!allowed)
+      fail($sformatf("leaf request for leaf %h, which the box test does not admit for %s (%0d rays match)", leaf,
+                     ray_text(candidates[0]), candidates.size()));
+    if (families.size() == 1)
+      note_family_leaf(families[0], leaf);
+    else
+      foreach (families[k])
+        family_ambiguous[families[k]] = 1;
+
+    if (candidates.size() > 1) begin
+      foreach (candidates[k])
+        rays[candidates[k]].order_unknown = 1;
       return -1;
+    end
+    if (rays[candidates[0]].tile >= 0 &&
+        (rays[candidates[0]].tile != int'(data[291:288]) || rays[candidates[0]].slot != int'(data[294:292])))
+      fail($sformatf("leaf requests of %s name tile %0d slot %0d and tile %0d slot %0d", ray_text(candidates[0]),
+                     rays[candidates[0]].tile, rays[candidates[0]].slot, data[291:288], data[294:292]));
+    rays[candidates[0]].tile = int'(data[291:288]);
+    rays[candidates[0]].slot = int'(data[294:292]);
     tri_unique_matches++;
-    return matched;
+    return candidates[0];
   endfunction
 
   function automatic void take_request();
@@ -168,6 +198,8 @@ module rtu_tb_tri
         tri_hit_data <= pending[chosen].answer;
         if (pending[chosen].ray >= 0 && pending[chosen].answer[8] && rays[pending[chosen].ray].first_hit_cycle < 0)
           rays[pending[chosen].ray].first_hit_cycle = cycle;
+        if (pending[chosen].ray >= 0)
+          apply_response(pending[chosen].ray, pending[chosen].answer);
         pending.delete(chosen);
         tri_outstanding--;
         progress();

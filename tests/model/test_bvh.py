@@ -11,7 +11,7 @@ from model.casefiles import read_case
 from model.nodeword import INTERNAL, LEAF, NodeWord, leaf_range
 from model.numbers import fp32_flushed
 from model.scenes import Soup, random_triangle
-from test_cases import CASE_NAMES
+from test_cases import CASE_NAMES, DIRECTED_NAMES
 
 
 def subtree_triangles(nodes, triangles, kind, index):
@@ -53,7 +53,7 @@ def containment_faults(nodes, triangles):
 
 def test_generated_boxes_contain_their_triangles():
     inverted = 0
-    for name in CASE_NAMES:
+    for name in CASE_NAMES + DIRECTED_NAMES:
         case, _ = read_case(name)
         nodes = {index: NodeWord.unpack(word) for index, word in case.scene.nodes.items()}
         faults, count = containment_faults(nodes, case.scene.triangles)

@@ -10,6 +10,7 @@ from model.traversal import effective_any_hit, trace_merged
 from model.triangle import brute_force
 
 CASE_NAMES = ("workload", "random", "edges", "deep", "conflict", "anyhit")
+DIRECTED_NAMES = ("limits", "spill")  # not harvested for the box vectors
 
 
 def check_ray(scene, ray, result):
@@ -52,7 +53,7 @@ def check_case(name):
 
 def test_cases_match_brute_force():
     faults = []
-    for name in CASE_NAMES:
+    for name in CASE_NAMES + DIRECTED_NAMES:
         faults += check_case(name)
     assert not faults, "\n".join(faults[:20])
 
