@@ -153,3 +153,37 @@ ci-flow: $(TILE)/3_1_global.odb
 ci-early: $(TILE)/3_1_global.odb $(TOP)/1_synth.v
 	signoff run signoff/rtu_tile.toml --early $(TILE)/3_1_global.odb --out build/flow_early_tile
 	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/flow_early_top
+
+# MODEL AND RTL CHECKS
+.PHONY: model model-test model-cases lint units unit-tile unit-top bench mutants ci
+
+model: model-test model-cases
+
+model-test:
+	python3 -m model selftest
+
+# The committed cases must be what the model writes now.
+model-cases:
+	python3 -m model generate
+	git diff --exit-code --stat -- tests/cases
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module rtu_top \
+		rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(RTL)) macros/fakeram_256x128.sv macros/fakeram7_128x64.sv \
+		macros/fakeram_256x64.sv macros/ICGx4_ASAP7_75t_R.sv
+
+include tests/units/units.mk
+
+unit-tile:
+	$(MAKE) --no-print-directory -C tests/units/tile smoke
+
+unit-top:
+	sh tests/units/top/run.sh
+
+bench:
+	signoff run signoff/rtu_top.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/rtu_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+ci: model-test lint units unit-tile unit-top mutants ci-flow ci-early
