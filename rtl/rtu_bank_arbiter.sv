@@ -7,7 +7,7 @@ module rtu_bank_arbiter
 
   // REQUEST HEADS
   input  logic [TILES-1:0] request_valid,
-  input  logic [TILES-1:0][SLOT_BITS-1:0] request_slot,
+  input  logic [TILES-1:0][SLOT_INDEX_BITS-1:0] request_slot,
   input  logic [TILES-1:0] request_gen,
   input  logic [TILES-1:0][NODE_BITS-1:0] request_node,
   output logic [TILES-1:0] request_pop,
@@ -16,7 +16,7 @@ module rtu_bank_arbiter
   input  logic fill_valid,
   input  logic fill_row,
   input  logic [ROW_INDEX_BITS-1:0] fill_index,
-  input  logic [SLOT_BITS-1:0] fill_slot,
+  input  logic [SLOT_INDEX_BITS-1:0] fill_slot,
   input  logic fill_gen,
   input  logic [NODE_BITS-1:0] fill_node,
 
@@ -27,7 +27,7 @@ module rtu_bank_arbiter
   output logic [1:0] access_fill,
   output logic [1:0] access_row,
   output logic [1:0][ROW_INDEX_BITS-1:0] access_index,
-  output logic [1:0][SLOT_BITS-1:0] access_slot,
+  output logic [1:0][SLOT_INDEX_BITS-1:0] access_slot,
   output logic [1:0] access_gen,
   output logic [1:0][NODE_BITS-1:0] access_node,
   output logic fill_pop,  // the fill has been written and forwarded
@@ -102,7 +102,7 @@ module rtu_bank_arbiter
   logic [1:0][ROWS-1:0][ROW_INDEX_BITS-1:0] pick_index;
   logic [1:0][ROWS-1:0][ROW_TILES-1:0] pick_read;  // tile whose request is taken
   logic [1:0][ROWS-1:0][ROW_TILES-1:0] pick_word;  // tile that receives a word
-  logic [1:0][ROWS-1:0][SLOT_BITS-1:0] pick_slot;
+  logic [1:0][ROWS-1:0][SLOT_INDEX_BITS-1:0] pick_slot;
   logic [1:0][ROWS-1:0] pick_gen;
   logic [1:0][ROWS-1:0][NODE_BITS-1:0] pick_node;
 

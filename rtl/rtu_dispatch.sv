@@ -16,7 +16,7 @@ module rtu_dispatch
   output logic [41:0] node_base,
   output logic [41-NODE_BITS:0] node_base_high_next,  // node base bits 41:24 plus one
   output logic [1:0] cull_modes,
-  output logic clear_valid,
+  output logic clear_valid,  // node base changed, in the cycle after it took effect
 
   // SLOTS
   input  logic free_valid,
@@ -105,6 +105,7 @@ module rtu_dispatch
   logic [41-NODE_BITS:0] node_base_high_next_q;
   logic [1:0] cull_q;
   logic [1:0] policy_q;
+  logic clear_q;
 
   // SLOT TRACKING
   logic [TILES*SLOTS-1:0] active_q;
@@ -421,7 +422,9 @@ module rtu_dispatch
       node_base_high_next_q <= (42-NODE_BITS)'(1);
       cull_q <= '0;
       policy_q <= '0;
+      clear_q <= 1'b0;
     end else begin
+      clear_q <= apply_config && (beat_q[49:8] != node_base_q);
       if (apply_config) begin
         node_base_q <= beat_q[49:8];
         node_base_high_next_q <= beat_q[49:8+NODE_BITS] + 1'b1;
@@ -434,6 +437,6 @@ module rtu_dispatch
   assign node_base = node_base_q;
   assign node_base_high_next = node_base_high_next_q;
   assign cull_modes = cull_q;
-  assign clear_valid = apply_config && (beat_q[49:8] != node_base_q);
+  assign clear_valid = clear_q;
 
 endmodule

@@ -15,7 +15,7 @@ module rtu_fill_queue
   output logic head_valid,
   output logic head_row,
   output logic [ROW_INDEX_BITS-1:0] head_index,
-  output logic [SLOT_BITS-1:0] head_slot,
+  output logic [SLOT_INDEX_BITS-1:0] head_slot,
   output logic head_gen,
   output logic [NODE_BITS-1:0] head_node,
   output logic [NODE_DATA_BITS-1:0] head_data,
@@ -60,28 +60,40 @@ module rtu_fill_queue
     end
   end
 
-  // HEAD REGISTER
+  // HEAD REGISTERS
   // The head's tag is held in a register, with its tile already split into row and index, because the bank
-  // arbiter decides on it early in the cycle. A fill that arrives for the entry that becomes the head is taken
-  // from the port.
+  // arbiter decides on it early in the cycle. The head's word is held as well, so that the bank write and the
+  // row crossbar start from a register and not from the queue's read multiplexer. A fill that arrives for the
+  // entry that becomes the head is taken from the port.
   logic [POINTER_BITS-1:0] read_next;
+  logic head_write;
   logic [31:0] head_tag_next;
   logic [TILE_BITS-1:0] head_tile_next;
   logic head_row_q;
   logic [ROW_INDEX_BITS-1:0] head_index_q;
-  logic [SLOT_BITS-1:0] head_slot_q;
+  logic [SLOT_INDEX_BITS-1:0] head_slot_q;
   logic head_gen_q;
   logic [NODE_BITS-1:0] head_node_q;
+  logic [NODE_DATA_BITS-1:0] head_data_q;
 
   assign read_next = read_q + POINTER_BITS'(fill_pop);
-  assign head_tag_next = (accept && (write_q == read_next)) ? l1_fill_tag : tag_q[read_next];
+  assign head_write = accept && (write_q == read_next);
+  assign head_tag_next = head_write ? l1_fill_tag : tag_q[read_next];
   assign head_tile_next = head_tag_next[TILE_BITS-1:0];
 
   always_ff @(posedge clk) begin
     head_row_q <= (head_tile_next >= TILE_BITS'(ROW_TILES));
     head_index_q <= (head_tile_next >= TILE_BITS'(ROW_TILES))
                     ? ROW_INDEX_BITS'(head_tile_next - TILE_BITS'(ROW_TILES)) : ROW_INDEX_BITS'(head_tile_next);
-    {head_node_q, head_gen_q, head_slot_q} <= head_tag_next[31:TILE_BITS];
+    head_slot_q <= head_tag_next[TILE_BITS +: SLOT_INDEX_BITS];
+    head_gen_q <= head_tag_next[TILE_BITS + SLOT_BITS];
+    head_node_q <= head_tag_next[31 -: NODE_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_pop || head_write) begin
+      head_data_q <= head_write ? {l1_fill_data[447:128], l1_fill_data[119:0]} : data_q[read_next];
+    end
   end
 
   assign head_valid = (count_q != '0);
@@ -90,7 +102,7 @@ module rtu_fill_queue
   assign head_slot = head_slot_q;
   assign head_gen = head_gen_q;
   assign head_node = head_node_q;
-  assign head_data = data_q[read_q];
+  assign head_data = head_data_q;
   assign fill_idle = (count_q == '0);
 
 endmodule

@@ -6,15 +6,16 @@ module rtu_miss_queue
   input  logic rst_n,
 
   // MISSES FROM THE TAG COMPARE
+  input  logic [1:0] tag_read,  // a read in the tag-compare stage
   input  logic [1:0] miss_valid,
   input  logic [1:0][TILE_BITS-1:0] miss_tile,
-  input  logic [1:0][SLOT_BITS-1:0] miss_slot,
+  input  logic [1:0][SLOT_INDEX_BITS-1:0] miss_slot,
   input  logic [1:0] miss_gen,
   input  logic [1:0][NODE_BITS-1:0] miss_node,
   input  logic [1:0][NODE_BITS:0] miss_address,  // node base plus node index, bits 24:0
-  output logic [$clog2(MISS_DEPTH+1)-1:0] miss_count,
+  output logic [$clog2(MISS_DEPTH+1)-1:0] miss_count,  // misses staged or queued
 
-  input  logic [41-NODE_BITS:0] node_base_high,       // node base bits 41:24
+  input  logic [41-NODE_BITS:0] node_base_high,       // node base bits 41:24, on their way from the dispatch unit
   input  logic [41-NODE_BITS:0] node_base_high_next,  // the same plus one
   input  logic fill_release,  // a fill left the fill queue
 
@@ -28,15 +29,18 @@ module rtu_miss_queue
 );
 
   localparam int POINTER_BITS = $clog2(MISS_DEPTH);
-  localparam int ENTRY_BITS = TILE_BITS + SLOT_BITS + 1 + NODE_BITS + 1 + NODE_BITS;
+  localparam int COUNT_BITS = $clog2(MISS_DEPTH+1);
+  localparam int ENTRY_BITS = TILE_BITS + SLOT_INDEX_BITS + 1 + NODE_BITS + 1 + NODE_BITS;
 
   logic [MISS_DEPTH-1:0][ENTRY_BITS-1:0] entry_q;
   logic [POINTER_BITS-1:0] write_q;
   logic [POINTER_BITS-1:0] read_q;
-  logic [$clog2(MISS_DEPTH+1)-1:0] count_q;
+  logic [COUNT_BITS-1:0] count_q;  // entries written and not yet taken
   logic [$clog2(FILL_DEPTH+1)-1:0] reserved_q;  // requests holding a fill-queue entry
 
   logic [1:0][ENTRY_BITS-1:0] incoming;
+  logic [1:0][ENTRY_BITS-1:0] stage_q;
+  logic [1:0] stage_valid_q;
   logic [1:0] push_count;
   logic request_valid_q;
   logic request_fire;
@@ -51,9 +55,28 @@ module rtu_miss_queue
     end
   end
 
-  assign push_count = 2'(miss_valid[0]) + 2'(miss_valid[1]);
+  // MISS STAGE
+  // Misses are registered before they are written, so that the tag compare drives two flops and not the
+  // write enables of the whole queue. The fields load on every read, without waiting for the compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= '0;
+    end else begin
+      stage_valid_q <= miss_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (tag_read[b]) begin
+        stage_q[b] <= incoming[b];
+      end
+    end
+  end
+
+  assign push_count = 2'(stage_valid_q[0]) + 2'(stage_valid_q[1]);
   assign request_fire = request_valid_q && l1_req_ready;
-  assign request_load = (!request_valid_q || request_fire) && (count_q != '0)
+  assign request_load = (!request_valid_q || request_fire) && ((count_q != '0) || (|stage_valid_q))
                         && (reserved_q < ($clog2(FILL_DEPTH+1))'(FILL_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -68,7 +91,7 @@ module rtu_miss_queue
       if (request_load) begin
         read_q <= read_q + 1'b1;
       end
-      count_q <= count_q + ($clog2(MISS_DEPTH+1))'(push_count) - ($clog2(MISS_DEPTH+1))'(request_load);
+      count_q <= count_q + COUNT_BITS'(push_count) - COUNT_BITS'(request_load);
       reserved_q <= reserved_q + ($clog2(FILL_DEPTH+1))'(request_load) - ($clog2(FILL_DEPTH+1))'(fill_release);
       if (request_load) begin
         request_valid_q <= 1'b1;
@@ -80,33 +103,57 @@ module rtu_miss_queue
 
   // Two misses in one cycle go to consecutive entries, bank 0 first.
   always_ff @(posedge clk) begin
-    if (miss_valid[0]) begin
-      entry_q[write_q] <= incoming[0];
+    if (stage_valid_q[0]) begin
+      entry_q[write_q] <= stage_q[0];
     end
-    if (miss_valid[1]) begin
-      entry_q[write_q + POINTER_BITS'(miss_valid[0])] <= incoming[1];
+    if (stage_valid_q[1]) begin
+      entry_q[write_q + POINTER_BITS'(stage_valid_q[0])] <= stage_q[1];
     end
   end
 
+  // NODE BASE COPY
+  // Registered here once more, next to the request register. It settles long before the first miss behind a
+  // configuration beat.
+  logic [41-NODE_BITS:0] base_high_q;
+  logic [41-NODE_BITS:0] base_high_next_q;
+
+  always_ff @(posedge clk) begin
+    base_high_q <= node_base_high;
+    base_high_next_q <= node_base_high_next;
+  end
+
   // REQUEST REGISTER
+  // An empty queue is bypassed: the first staged miss is written to the entry at the read pointer in this cycle
+  // and is taken from the stage, so the stage costs no latency.
+  logic [ENTRY_BITS-1:0] head;
   logic [TILE_BITS-1:0] head_tile;
-  logic [SLOT_BITS-1:0] head_slot;
+  logic [SLOT_INDEX_BITS-1:0] head_slot;
   logic head_gen;
   logic [NODE_BITS-1:0] head_node;
   logic head_carry;
   logic [NODE_BITS-1:0] head_address;
 
-  assign {head_tile, head_slot, head_gen, head_node, head_carry, head_address} = entry_q[read_q];
+  always_comb begin
+    if (count_q != '0) begin
+      head = entry_q[read_q];
+    end else if (stage_valid_q[0]) begin
+      head = stage_q[0];
+    end else begin
+      head = stage_q[1];
+    end
+  end
+
+  assign {head_tile, head_slot, head_gen, head_node, head_carry, head_address} = head;
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      l1_req_addr <= {head_carry ? node_base_high_next : node_base_high, head_address};
-      l1_req_tag <= {head_node, head_gen, head_slot, head_tile};
+      l1_req_addr <= {head_carry ? base_high_next_q : base_high_q, head_address};
+      l1_req_tag <= {head_node, head_gen, SLOT_BITS'(head_slot), head_tile};
     end
   end
 
   assign l1_req_valid = request_valid_q;
-  assign miss_count = count_q;
-  assign miss_idle = (count_q == '0) && !request_valid_q && (reserved_q == '0);
+  assign miss_count = count_q + COUNT_BITS'(stage_valid_q[0]) + COUNT_BITS'(stage_valid_q[1]);
+  assign miss_idle = (count_q == '0) && !(|stage_valid_q) && !request_valid_q && (reserved_q == '0);
 
 endmodule

@@ -4,15 +4,15 @@ module rtu_node_buffer
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic clear_valid,  // node base changed
-  input  logic [NODE_BITS-1:0] node_base_low,  // node base bits 23:0
+  input  logic clear_valid,  // node base changed, on its way from the dispatch unit
+  input  logic [NODE_BITS-1:0] node_base_low,  // node base bits 23:0, on the same way
 
   // BANK ACCESS, CYCLE 0
   input  logic [1:0] access_valid,
   input  logic [1:0] access_fill,
   input  logic [1:0] access_row,
   input  logic [1:0][ROW_INDEX_BITS-1:0] access_index,
-  input  logic [1:0][SLOT_BITS-1:0] access_slot,
+  input  logic [1:0][SLOT_INDEX_BITS-1:0] access_slot,
   input  logic [1:0] access_gen,
   input  logic [1:0][NODE_BITS-1:0] access_node,
   input  logic [NODE_DATA_BITS-1:0] fill_data,  // fill queue head, held through cycle 1
@@ -25,9 +25,10 @@ module rtu_node_buffer
   output logic [ROWS-1:0][NODE_DATA_BITS-1:0] row_data,
 
   // MISSES, CYCLE 1
+  output logic [1:0] tag_read,  // a read in the tag-compare stage, known early in the cycle
   output logic [1:0] miss_valid,
   output logic [1:0][TILE_BITS-1:0] miss_tile,
-  output logic [1:0][SLOT_BITS-1:0] miss_slot,
+  output logic [1:0][SLOT_INDEX_BITS-1:0] miss_slot,
   output logic [1:0] miss_gen,
   output logic [1:0][NODE_BITS-1:0] miss_node,
   output logic [1:0][NODE_BITS:0] miss_address,  // node base plus node index, bits 24:0
@@ -60,11 +61,37 @@ module rtu_node_buffer
     end
   end
 
+  // CONFIGURATION COPY
+  // The node base and the clear reach this unit a cycle after the configuration took effect and are registered
+  // here once more, so the base is in place two cycles and the valid bits are clear three cycles after it. No
+  // access can fall in between, because the block was drained and the first ray behind the configuration beat
+  // still waits for its reciprocal.
+  logic [NODE_BITS-1:0] base_low_q;
+  logic clear_q;
+
+  always_ff @(posedge clk) begin
+    base_low_q <= node_base_low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (clear_valid || clear_q)) begin
+      no_access_in_clear: assert (access_valid == '0);
+    end
+  end
+
   // VALID BITS
   logic [1:0][ENTRIES-1:0] valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_valid) begin
+    if (!rst_n || clear_q) begin
       valid_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -80,7 +107,7 @@ module rtu_node_buffer
   logic [1:0] late_fill_q;
   logic [1:0] late_row_q;
   logic [1:0][ROW_INDEX_BITS-1:0] late_index_q;
-  logic [1:0][SLOT_BITS-1:0] late_slot_q;
+  logic [1:0][SLOT_INDEX_BITS-1:0] late_slot_q;
   logic [1:0] late_gen_q;
   logic [1:0][NODE_BITS-1:0] late_node_q;
   logic [1:0] late_entry_valid_q;
@@ -105,7 +132,7 @@ module rtu_node_buffer
         late_gen_q[b] <= access_gen[b];
         late_node_q[b] <= access_node[b];
         late_entry_valid_q[b] <= valid_q[b][access_node[b][8:1]];
-        late_address_q[b] <= (NODE_BITS+1)'(node_base_low) + (NODE_BITS+1)'(access_node[b]);
+        late_address_q[b] <= (NODE_BITS+1)'(base_low_q) + (NODE_BITS+1)'(access_node[b]);
       end
     end
   end
@@ -115,6 +142,7 @@ module rtu_node_buffer
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      tag_read[b] = late_valid_q[b] && !late_fill_q[b];
       tag_match[b] = (read_word[b][TAG_LOW +: TAG_BITS] == late_node_q[b][NODE_BITS-1:9]);
       hit[b] = late_valid_q[b] && (late_fill_q[b] || (late_entry_valid_q[b] && tag_match[b]));
       miss_valid[b] = late_valid_q[b] && !late_fill_q[b] && !(late_entry_valid_q[b] && tag_match[b]);
@@ -134,7 +162,7 @@ module rtu_node_buffer
     for (int r = 0; r < ROWS; r++) begin
       from_bank1[r] = late_valid_q[1] && (late_row_q[1] == r[0]);
       row_load[r] = (late_valid_q[0] && (late_row_q[0] == r[0])) || from_bank1[r];
-      row_slot[r] = late_slot_q[from_bank1[r]];
+      row_slot[r] = SLOT_BITS'(late_slot_q[from_bank1[r]]);
       row_gen[r] = late_gen_q[from_bank1[r]];
       row_target[r] = '0;
       if (row_load[r] && hit[from_bank1[r]]) begin
@@ -148,6 +176,6 @@ module rtu_node_buffer
     end
   end
 
-  assign buffer_idle = !(|late_valid_q);
+  assign buffer_idle = !(|late_valid_q) && !clear_q;
 
 endmodule

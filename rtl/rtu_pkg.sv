@@ -52,6 +52,7 @@ package rtu_pkg;
   localparam int ROWS = 2;
   localparam int ROW_TILES = TILES / ROWS;  // tiles on one row bus
   localparam int ROW_INDEX_BITS = 3;
+  localparam int SLOT_INDEX_BITS = $clog2(SLOTS);  // slot bits that the top stores, zero-extended at the tile ports
   localparam int MSG_KEEP_BITS = 99;  // message payload bits that any kind uses
   localparam int RAY_STATE_BITS = 256;
   localparam int MISS_DEPTH = 16;

@@ -16,7 +16,7 @@ module rtu_spine_row
 
   // REQUEST HEADS
   output logic [ROW_TILES-1:0] head_valid,
-  output logic [ROW_TILES-1:0][SLOT_BITS-1:0] head_slot,
+  output logic [ROW_TILES-1:0][SLOT_INDEX_BITS-1:0] head_slot,
   output logic [ROW_TILES-1:0] head_gen,
   output logic [ROW_TILES-1:0][NODE_BITS-1:0] head_node,
   input  logic [ROW_TILES-1:0] head_pop,
@@ -65,9 +65,11 @@ module rtu_spine_row
   output logic row_idle
 );
 
-  localparam int REQUEST_BITS = SLOT_BITS + 1 + NODE_BITS;
+  // Only the slot bits that SLOTS needs are stored. The tile drives the others low, and its timing view
+  // has no arc on a pin that it ties, so a register behind one would be timed in no mode.
+  localparam int REQUEST_BITS = SLOT_INDEX_BITS + 1 + NODE_BITS;
   localparam int REQUEST_POINTER_BITS = $clog2(REQ_CREDITS);
-  localparam int MESSAGE_BITS = 3 + SLOT_BITS + 1 + MSG_KEEP_BITS;
+  localparam int MESSAGE_BITS = 3 + SLOT_INDEX_BITS + 1 + MSG_KEEP_BITS;
 
   // REQUEST BUFFERS
   logic [ROW_TILES-1:0][REQ_CREDITS-1:0][REQUEST_BITS-1:0] request_q;
@@ -103,7 +105,7 @@ module rtu_spine_row
   always_ff @(posedge clk) begin
     for (int k = 0; k < ROW_TILES; k++) begin
       if (tile_req_valid[k]) begin
-        request_q[k][request_write_q[k]] <= {tile_req_slot[k], tile_req_gen[k], tile_req_node[k]};
+        request_q[k][request_write_q[k]] <= {tile_req_slot[k][SLOT_INDEX_BITS-1:0], tile_req_gen[k], tile_req_node[k]};
       end
     end
   end
@@ -160,7 +162,8 @@ module rtu_spine_row
   always_ff @(posedge clk) begin
     for (int k = 0; k < ROW_TILES; k++) begin
       if (tile_msg_valid[k]) begin
-        buffer_q[k][buffer_write_q[k]] <= {tile_msg_kind[k], tile_msg_slot[k], tile_msg_gen[k], tile_msg_data[k][MSG_KEEP_BITS-1:0]};
+        buffer_q[k][buffer_write_q[k]] <= {tile_msg_kind[k], tile_msg_slot[k][SLOT_INDEX_BITS-1:0], tile_msg_gen[k],
+                                           tile_msg_data[k][MSG_KEEP_BITS-1:0]};
       end
     end
   end
@@ -171,6 +174,7 @@ module rtu_spine_row
   logic message_valid_q;
   logic [MESSAGE_BITS-1:0] message_q;
   logic [ROW_INDEX_BITS-1:0] message_index_q;
+  logic [SLOT_INDEX_BITS-1:0] message_slot_index;
 
   rtu_round_robin #(
     .N(ROW_TILES)
@@ -202,7 +206,8 @@ module rtu_spine_row
   end
 
   assign message_valid = message_valid_q;
-  assign {message_kind, message_slot, message_gen, message_data} = message_q;
+  assign {message_kind, message_slot_index, message_gen, message_data} = message_q;
+  assign message_slot = SLOT_BITS'(message_slot_index);
   assign message_tile = TILE_BITS'(ROW * ROW_TILES) + TILE_BITS'(message_index_q);
 
   // NODE BUS HEAD AND FAR-HALF REGISTERS

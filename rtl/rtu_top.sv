@@ -35,7 +35,9 @@ module rtu_top
 );
 
   // RESET AND TILE CLOCKS
-  logic top_rst_n;
+  logic west_rst_n;
+  logic spine_rst_n;
+  logic east_rst_n;
   logic [TILES-1:0] tile_rst_n;
   logic tiles_ready;
   logic reset_active;
@@ -46,7 +48,9 @@ module rtu_top
   rtu_reset_pipe u_reset_pipe (
     .clk(clk),
     .rst_n(rst_n),
-    .top_rst_n(top_rst_n),
+    .west_rst_n(west_rst_n),
+    .spine_rst_n(spine_rst_n),
+    .east_rst_n(east_rst_n),
     .tile_rst_n(tile_rst_n),
     .tiles_ready(tiles_ready),
     .reset_active(reset_active)
@@ -146,7 +150,7 @@ module rtu_top
 
   rtu_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .tiles_ready(tiles_ready),
     .sched_in_valid(sched_in_valid),
     .sched_in_ready(sched_in_ready),
@@ -175,7 +179,7 @@ module rtu_top
 
   // SPINE ROWS
   logic [ROWS-1:0][ROW_TILES-1:0] head_valid;
-  logic [ROWS-1:0][ROW_TILES-1:0][SLOT_BITS-1:0] head_slot;
+  logic [ROWS-1:0][ROW_TILES-1:0][SLOT_INDEX_BITS-1:0] head_slot;
   logic [ROWS-1:0][ROW_TILES-1:0] head_gen;
   logic [ROWS-1:0][ROW_TILES-1:0][NODE_BITS-1:0] head_node;
   logic [ROWS-1:0][ROW_TILES-1:0] head_pop;
@@ -204,7 +208,7 @@ module rtu_top
       .ROW(r)
     ) u_row (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(spine_rst_n),
       .tile_req_valid(req_valid[r]),
       .tile_req_slot(req_slot[r]),
       .tile_req_gen(req_gen[r]),
@@ -256,7 +260,7 @@ module rtu_top
   logic fill_valid;
   logic fill_row;
   logic [ROW_INDEX_BITS-1:0] fill_index;
-  logic [SLOT_BITS-1:0] fill_slot;
+  logic [SLOT_INDEX_BITS-1:0] fill_slot;
   logic fill_gen;
   logic [NODE_BITS-1:0] fill_node;
   logic [NODE_DATA_BITS-1:0] fill_data;
@@ -265,7 +269,7 @@ module rtu_top
   logic [1:0] access_fill;
   logic [1:0] access_row;
   logic [1:0][ROW_INDEX_BITS-1:0] access_index;
-  logic [1:0][SLOT_BITS-1:0] access_slot;
+  logic [1:0][SLOT_INDEX_BITS-1:0] access_slot;
   logic [1:0] access_gen;
   logic [1:0][NODE_BITS-1:0] access_node;
   logic fill_release;
@@ -273,7 +277,7 @@ module rtu_top
 
   rtu_bank_arbiter u_bank_arbiter (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(west_rst_n),
     .request_valid(head_valid),
     .request_slot(head_slot),
     .request_gen(head_gen),
@@ -297,10 +301,33 @@ module rtu_top
     .arbiter_idle(arbiter_idle)
   );
 
+  // CONFIGURATION TO THE WEST END
+  // The node base and its clear cross the die through this register and one more at each of their users. They
+  // settle there three cycles after the configuration took effect, long before the first node request behind it.
+  logic clear_mid_q;
+  logic [NODE_BITS-1:0] node_base_low_mid_q;
+  logic [41-NODE_BITS:0] node_base_high_mid_q;
+  logic [41-NODE_BITS:0] node_base_high_next_mid_q;
+
+  always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
+      clear_mid_q <= 1'b0;
+    end else begin
+      clear_mid_q <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    node_base_low_mid_q <= node_base[NODE_BITS-1:0];
+    node_base_high_mid_q <= node_base[41:NODE_BITS];
+    node_base_high_next_mid_q <= node_base_high_next;
+  end
+
   // NODE BUFFER
+  logic [1:0] tag_read;
   logic [1:0] miss_valid;
   logic [1:0][TILE_BITS-1:0] miss_tile;
-  logic [1:0][SLOT_BITS-1:0] miss_slot;
+  logic [1:0][SLOT_INDEX_BITS-1:0] miss_slot;
   logic [1:0] miss_gen;
   logic [1:0][NODE_BITS-1:0] miss_node;
   logic [1:0][NODE_BITS:0] miss_address;
@@ -308,9 +335,9 @@ module rtu_top
 
   rtu_node_buffer u_node_buffer (
     .clk(clk),
-    .rst_n(top_rst_n),
-    .clear_valid(clear_valid),
-    .node_base_low(node_base[NODE_BITS-1:0]),
+    .rst_n(west_rst_n),
+    .clear_valid(clear_mid_q),
+    .node_base_low(node_base_low_mid_q),
     .access_valid(access_valid),
     .access_fill(access_fill),
     .access_row(access_row),
@@ -324,6 +351,7 @@ module rtu_top
     .row_slot(row_slot),
     .row_gen(row_gen),
     .row_data(row_data),
+    .tag_read(tag_read),
     .miss_valid(miss_valid),
     .miss_tile(miss_tile),
     .miss_slot(miss_slot),
@@ -338,7 +366,8 @@ module rtu_top
 
   rtu_miss_queue u_miss_queue (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(west_rst_n),
+    .tag_read(tag_read),
     .miss_valid(miss_valid),
     .miss_tile(miss_tile),
     .miss_slot(miss_slot),
@@ -346,8 +375,8 @@ module rtu_top
     .miss_node(miss_node),
     .miss_address(miss_address),
     .miss_count(miss_count),
-    .node_base_high(node_base[41:NODE_BITS]),
-    .node_base_high_next(node_base_high_next),
+    .node_base_high(node_base_high_mid_q),
+    .node_base_high_next(node_base_high_next_mid_q),
     .fill_release(fill_release),
     .l1_req_valid(l1_req_valid),
     .l1_req_ready(l1_req_ready),
@@ -361,7 +390,7 @@ module rtu_top
 
   rtu_fill_queue u_fill_queue (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(west_rst_n),
     .l1_fill_valid(l1_fill_valid),
     .l1_fill_tag(l1_fill_tag),
     .l1_fill_data(l1_fill_data),
@@ -401,7 +430,7 @@ module rtu_top
 
   rtu_message_route u_message_route (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .message_valid(message_valid),
     .message_kind(message_kind),
     .message_tile(message_tile),
@@ -443,7 +472,7 @@ module rtu_top
 
   rtu_ray_state u_ray_state (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .write_request(state_write_request),
     .write_grant(state_write_grant),
     .write_address(state_write_address),
@@ -459,7 +488,7 @@ module rtu_top
 
   rtu_leaf_send u_leaf_send (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .push_valid(leaf_valid),
     .push_ready(leaf_ready),
     .push_tile(leaf_tile),
@@ -491,7 +520,7 @@ module rtu_top
 
   rtu_hit_return u_hit_return (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .tri_hit_valid(tri_hit_valid),
     .tri_hit_data(tri_hit_data),
     .head_pop(hit_pop),
@@ -515,7 +544,7 @@ module rtu_top
 
   rtu_spill u_spill (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .push_valid(spill_valid),
     .push_ready(spill_ready),
     .push_refill(spill_refill),
@@ -569,7 +598,7 @@ module rtu_top
 
   rtu_results u_results (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(east_rst_n),
     .push_valid(result_valid),
     .push_ready(result_ready),
     .push_continuation(result_continuation),
@@ -581,13 +610,30 @@ module rtu_top
   );
 
   // DRAIN TEST
-  // Registered, so a configuration beat is applied one cycle after the last unit went idle.
+  // Registered, so a configuration beat is applied one cycle after the last unit went idle. The tiles' busy
+  // flags are gathered per row first. A tile only turns busy through an install, which dispatch counts as an
+  // active slot, so the extra cycle can only delay the drain.
+  logic [ROWS-1:0] row_busy_q;
+
   always_ff @(posedge clk) begin
-    if (!top_rst_n) begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_busy_q[r] <= |tile_busy[r*ROW_TILES +: ROW_TILES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n) begin
       block_drained_q <= 1'b0;
     end else begin
       block_drained_q <= (&row_idle) && arbiter_idle && buffer_idle && miss_idle && fill_idle && leaf_idle
-                         && hit_idle && spill_idle && results_idle && !(|tile_busy);
+                         && hit_idle && spill_idle && results_idle && !(|row_busy_q) && !clear_valid
+                         && !clear_mid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_rst_n && clear_valid) begin
+      no_access_before_clear: assert (access_valid == '0);
     end
   end
 
