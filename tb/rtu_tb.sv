@@ -641,6 +641,100 @@ module rtu_tb;
     return id;
   endfunction
 
+  // REFINE WITH THE POP HELD
+  // A ray walks node H, whose nearest child A (entry 1) holds the closest hit at 1.5 and whose two leaves
+  // hit at 5 and then at 3. The L1 takes no request from just after H's request until both leaf hits are
+  // back, and the other slots wait for their roots, so the ray's tile runs out of request credits and A
+  // stays on top of the stack while both hits refine the ray. A must survive both. The hit at 5 names a
+  // primitive with a large low byte, so that a refine that read that command word in place of A's own
+  // distance would cull A.
+  localparam int HELD_ROOT = 2048;
+  localparam int HELD_CHILD = 2049;
+  localparam int HELD_FILLER_ROOT = 2056;
+  localparam int HELD_EARLY_ROOT = 2064;
+  localparam int HELD_FILL_LATENCY = 700;  // the fillers take about 9 cycles each to dispatch
+
+  function automatic logic [511:0] held_node(real base_x, logic [47:0] box0, logic [31:0] child0,
+                                             logic [47:0] box1, logic [31:0] child1, logic [47:0] box2,
+                                             logic [31:0] child2);
+    logic [511:0] node;
+    node = scene_node(box0, child0, box1, child1);
+    node[31:0] = real_to_f32(base_x);
+    node[271:224] = box2;
+    node[415:384] = child2;
+    return node;
+  endfunction
+
+  // A triangle at height z over x - 1 to x + 2 and y from -1 to 2.
+  function automatic logic [383:0] held_triangle(real x, real z, logic [31:0] prim);
+    return scene_triangle(real_to_f32(x - 1.0), real_to_f32(-1.0), real_to_f32(x - 1.0), real_to_f32(2.0),
+                          real_to_f32(x + 2.0), real_to_f32(-1.0), real_to_f32(z), prim);
+  endfunction
+
+  function automatic void build_held_scene();
+    tri_mem[3] = held_triangle(100.0, 1.5, 32'h0000_0701);
+    tri_mem[4] = held_triangle(100.0, 3.0, 32'h0000_0703);
+    tri_mem[5] = held_triangle(100.0, 5.0, 32'h0000_077e);
+    tri_mem[6] = held_triangle(200.0, 2.0, 32'h0000_0710);
+    node_mem[HELD_ROOT] = held_node(98.0, scene_box(8, 16), internal_child(HELD_CHILD), scene_box(16, 44),
+                                    leaf_child(5), scene_box(20, 28), leaf_child(4));
+    node_mem[HELD_CHILD] = held_node(98.0, scene_box(10, 14), leaf_child(3), '0, '0, '0, '0);
+    node_mem[HELD_FILLER_ROOT] = held_node(198.0, scene_box(12, 20), leaf_child(6), '0, '0, '0, '0);
+    node_mem[HELD_EARLY_ROOT] = node_mem[HELD_FILLER_ROOT];
+  endfunction
+
+  // Right after a reset the round robin gives the first rays tiles 0, 1 and so on, so the held ray goes to
+  // slot 0 of the given tile behind one ray for each tile before it. Those rays take another root, so that
+  // the fillers' root is still cold.
+  task automatic run_held_refine(int tile, logic [31:0] tags);
+    int ray;
+    int id;
+    int leaves_before;
+    longint start;
+    longint released;
+    for (int k = 0; k < tile; k++)
+      queue_ray(scene_ray(HELD_EARLY_ROOT, 200.0 + 0.02 * k, 0.5, tags + 32'h100 + k), 0);
+    l1_node_latency[HELD_ROOT] = HELD_FILL_LATENCY;
+    ray = scene_ray(HELD_ROOT, 100.0, 0.0, tags);
+    node_owner[HELD_ROOT] = ray;
+    queue_ray(ray, 0);
+    start = cycle;
+    while (rays[ray].child_request_cycle < 0 && cycle - start < 400)
+      @(posedge clk);
+    l1_ready_pct = 0;
+    node_owner.delete();
+    node_owner[HELD_CHILD] = ray;
+    rays[ray].child_request_cycle = -1;
+    while ((rays_open() > 1 || tri_outstanding > 0 || send_queue.size() > 0 || has_item) && cycle - start < 400)
+      @(posedge clk);
+    leaves_before = tri_requests;
+    for (int k = 0; k < TILES * SLOTS - 1; k++) begin
+      id = scene_ray(HELD_FILLER_ROOT, 200.0 + 0.02 * k, 0.0, tags + 32'h200 + k);
+      queue_ray(id, 0);
+    end
+
+    // Both leaf hits of H back and applied, with the L1 still closed
+    while ((tri_requests - leaves_before < 2 || tri_outstanding > 0) && cycle - start < HELD_FILL_LATENCY + 400)
+      @(posedge clk);
+    cycles(20);
+    released = cycle;
+    if (tri_requests - leaves_before != 2 || tri_outstanding != 0)
+      fail($sformatf("held refine: %0d leaf requests and %0d outstanding by cycle %0d, expected H's two answered",
+                     tri_requests - leaves_before, tri_outstanding, cycle));
+    else if (!rays[id].dispatched || rays[id].dispatch_cycle > rays[ray].first_hit_cycle)
+      fail($sformatf("held refine: the last filler was not dispatched before the first leaf hit of %s",
+                     ray_text(ray)));
+    l1_ready_pct = 100;
+    wait_drained();
+    if (rays[ray].child_request_cycle < released)
+      fail($sformatf("held refine: %s never requested A after the L1 opened", ray_text(ray)));
+    else
+      $display("held refine: %s in tile %0d slot %0d requested A %0d cycles after the L1 opened", ray_text(ray),
+               rays[ray].tile, rays[ray].slot, rays[ray].child_request_cycle - released);
+    l1_node_latency.delete();
+    node_owner.delete();
+  endtask
+
   task automatic run_refine();
     int id;
     int ids [4];
@@ -653,17 +747,21 @@ module rtu_tb;
     tri_mem[0] = scene_triangle(FP_MINUS_4, FP_MINUS_4, FP_MINUS_4, FP_8, FP_8, FP_MINUS_4, 32'h4040_0000, 32'd100);
     tri_mem[1] = scene_triangle(FP_MINUS_4, FP_MINUS_4, FP_MINUS_4, FP_8, FP_8, FP_MINUS_4, 32'h4130_0000, 32'd101);
     tri_mem[2] = scene_triangle(FP_5, FP_5, FP_5, FP_6, FP_6, FP_5, FP_1_8, 32'd102);
-    tri_count = 3;
+    tri_count = 7;
     for (int j = 0; j < 4; j++)
       build_subtree(8 * j);
     for (int r = 0; r < 48; r++)
       build_subtree(1024 + 8 * r);
+    build_held_scene();
     index_case();
     l1_mode = 0;
     l1_latency = 6;
     tri_mode = 0;
     credit_delay = 0;
-    reset_block(8);
+    for (int tile = 0; tile < TILES; tile++) begin
+      reset_block(8);
+      run_held_refine(tile, 32'h0700_0000 + (tile << 16));
+    end
 
     // Sweep: four rays per step on a cold buffer, leaf latencies 1 to 96
     hits_early = 0;
