@@ -180,10 +180,12 @@ unit-tile:
 unit-top:
 	sh tests/units/top/run.sh
 
+SIGNOFF_JOBS ?= $(shell nproc)
+
 bench:
-	signoff run signoff/rtu_top.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/rtu_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/rtu_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/rtu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 ci: model-test lint units unit-tile unit-top mutants ci-flow ci-early

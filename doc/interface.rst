@@ -191,8 +191,9 @@ Configuration registers
 
 A configuration beat is held at the input (``sched_in_ready`` low behind it) until the block is drained: no ray in
 the dispatch unit or on a command bus, no active slot, no node, leaf, spill or refill request outstanding and no result
-or continuation waiting. It then takes effect in one cycle. A change of node base address clears every node buffer
-valid bit in that cycle. Rays behind the configuration beat use the new values.
+or continuation waiting. It then takes effect. A change of node base address clears every node buffer valid bit
+before the first ray behind the beat reaches the node buffer, so no read after the change sees a node of the old base.
+Rays behind the configuration beat use the new values.
 
 Results
 -------

@@ -213,7 +213,8 @@ has the runs below.
    * - ``reset``
      - four resets in mid-traffic and a beat offered in the first cycle after each
    * - ``refine``
-     - a leaf response swept across the push cycle on a cold buffer (R5, R9)
+     - a leaf response swept across the push cycle on a cold buffer (R5, R9), and two refines of a ray whose top
+       stack entry is held unpopped, on slot 0 of every tile
    * - ``deep``
      - spills, refills and continuations under result and credit backpressure (R2, R4, R7, R10, S2, S3)
    * - ``anyhit``
