@@ -13,9 +13,11 @@ RECIPROCAL_RTL := rtl/rtu_pkg.sv rtl/rtu_bf16_round.sv rtl/rtu_reciprocal_axis.s
 units: units-box units-reciprocal
 
 $(UNITS_BUILD)/box/Vbox_tester_tb: $(BOX_RTL) tests/units/box_tester_tb.sv
+	mkdir -p $(UNITS_BUILD)/box
 	$(UNITS_VERILATOR) --Mdir $(UNITS_BUILD)/box --top-module box_tester_tb -o Vbox_tester_tb $^
 
 $(UNITS_BUILD)/reciprocal/Vreciprocal_tb: $(RECIPROCAL_RTL) tests/units/reciprocal_tb.sv
+	mkdir -p $(UNITS_BUILD)/reciprocal
 	$(UNITS_VERILATOR) --Mdir $(UNITS_BUILD)/reciprocal --top-module reciprocal_tb -o Vreciprocal_tb $^
 
 $(UNITS_BUILD)/own/boxtest/vectors.hex: tests/units/arith_ref.py
