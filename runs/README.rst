@@ -26,3 +26,7 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - the floorplan holds every target of the check; the top routes globally with no overflow and the spine keeps its
        86.4 um; timing is 53 ps short at placement and 482 ps short with route parasitics, on wires across the die and
        around the west end; 24 spine registers are unconstrained behind a constant tile output
+   * - ``top_place_2.rst``
+     - ``rtu_top``
+     - the fixes of the first routed top hold, but the L1 request address now fails by 155 ps at placement, on a
+       register group that the full west end pulls away from the L1 pins; R13 is not met at the top
