@@ -175,10 +175,11 @@ target allows, so no setting of ``SLOTS`` brings the tile nearer 26,000, and the
      - about 58,000 cells, 8,300 um2 with scan flops
      - 58,790 cells (the run records give each run's figure)
    * - ``rtu_top``, own logic
-     - about 35,000 cells
-     - 34,400 cells, mostly the per-tile message buffers, the fill queue and the spine registers
+     - about 64,000 cells
+     - 64,415 cells with about 15,800 flip-flops, mostly the per-tile message buffers, the fill queue and the spine
+       registers, mapped for delay
    * - whole block
-     - about 730,000 placed cells
+     - about 770,000 placed cells
      - twelve tiles and the top
 
 Nothing was removed to approach the old estimate. The die grows to about 970 by 335 um (see Floorplan).
