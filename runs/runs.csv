@@ -7,3 +7,4 @@ top_route_1a,rtu_top,4_1_route (3 congestion iterations),,,,533,,7.3,57795,9243,
 top_route_1,rtu_top,4_1_route,-481.7,-230950.2,-0.5,0,,7.3,57795,9243,38.2,make top-route from global placement; global route 20.8 min with 15 extra iterations; timing with global-route parasitics
 ci_flow_1,rtu_tile,3_1_global,32.9,0,0.2,,,56.7,56965,,13.5,make ci-flow from synthesis on the current RTL; checks and fault test pass; early sign-off PARTIAL
 top_place_2,rtu_top,3_3_place,-155.1,,-14.8,,,64 (macros included),67396,10606,25,RTL 5e57479; all 59 failing endpoints are l1_req_addr upper bits from the miss-queue head; hold at ideal clock
+top_place_3,rtu_top,3_2_repair,-169.8,,-13.0,,,,,,20,extra node-base register stage in the miss queue; no gain; change dropped, RTL not committed

@@ -47,3 +47,11 @@ R13 is therefore not met at the top: -155.1 ps against -50 ps. The next change i
 the queue's head entry with its carry already chosen, so that the address register takes only a two-way select of
 registers, and keep the last copy of the node base in a region beside the L1 pins. The global route of this placement
 was started with the same settings; its result is recorded in ``runs.csv`` when it ends.
+
+A third run tried the smallest change in that direction: one more register stage on the node-base copy inside the
+miss queue, so that the last copy could sit beside the address registers. It passed the bench and the mutant check,
+but repair ended at -169.8 ps against -156.3 ps, on the same 18 endpoints and through the same two stretches of wire
+(the head entry's carry to the select, then the select to the address register, about 380 and 300 ps). The base copy
+was therefore not what pulled the group apart, and the change was dropped. What remains is to keep the whole upper
+address in each queue entry, chosen when the entry is written, so that the request register takes a plain
+multiplexer of entries.
