@@ -9,7 +9,7 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after placement: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
 
-**The design is not signed off.** Both levels are placed and the top is globally routed. The clock trees, detailed
+**The design is not signed off.** Both levels are placed, and the top's first netlist was globally routed. The clock trees, detailed
 routing, GDS and a full `signoff run` have not been made yet, so most sign-off checks have not run.
 
 ## Targets and measured results
@@ -35,6 +35,7 @@ measured" means that the stage that gives the figure has not run.
 | Tile size | about 26,000 cells (estimate) | 58,545 cells synthesized, so the plan was corrected | `tile_place_2`, runs/synthesis_sizes.rst |
 | Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 64,415 cells synthesized (open) | 5e57479, runs/synthesis_sizes.rst |
 | Hold at FF, skew across the hierarchy (100 ps), static IR (2%), idle power (15% of full load) | | not measured | |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 17 minutes | bc00eec |
 | Sign-off | `SIGNOFF PASS` at both levels | not run | |
 
 Open items are listed in `signoff/pending` and in the run records. The clock trees, hold repair, detailed routing,
