@@ -96,7 +96,7 @@ $(TILE)/3_2_repair.odb: $(TILE)/3_1_global.odb FORCE
 $(TILE)/3_3_place.odb: $(TILE)/3_2_repair.odb FORCE
 	$(call stage,rtu_tile,place_detail,$@,$<,flow/common/vt.tcl)
 $(TILE)/4_1_cts.odb: $(TILE)/3_3_place.odb FORCE
-	$(call stage,rtu_tile,cts,$@,$<,flow/common/vt.tcl)
+	$(call stage,rtu_tile,cts,$@,$<,flow/common/vt.tcl flow/common/port_clock.tcl)
 $(TILE)/5_1_route_global.odb: $(TILE)/4_1_cts.odb FORCE
 	$(call stage,rtu_tile,route_global,$@,$<,flow/common/vt.tcl)
 $(TILE)/5_2_route.odb: $(TILE)/5_1_route_global.odb FORCE
@@ -167,7 +167,7 @@ $(TOP)/3_3_place.odb: $(TOP)/3_2_repair.odb FORCE
 	$(call stage,rtu_top,place_detail,$@,$<,$(TOP_COMMON) flow/common/vt.tcl)
 # The tree is balanced to the insertion delay in the tile's slow view, which placement's key already counts.
 $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb FORCE
-	$(call stage,rtu_top,cts,$@,$<,$(TOP_COMMON) flow/common/vt.tcl)
+	$(call stage,rtu_top,cts,$@,$<,$(TOP_COMMON) flow/common/vt.tcl flow/common/port_clock.tcl)
 $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
 	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE

@@ -20,6 +20,19 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# REGISTERS ON THE MEAN
+# Measured on this tree by the latest arrival at SS, the registers' mean was 327.1 ps, the earliest 5% lay 15 to 72 ps
+# before it (254.9 to 311.6 ps), and the latest register at 348.8 ps. Every register is brought within 30 ps of the mean
+# clock arrival, then the registers on the spine ports within 15 ps, and the constraints are read again, since the
+# port budgets count from the mean.
+source $project_dir/flow/common/port_clock.tcl
+file delete $build_dir/4_1_cts.port_clock.rpt
+balance_registers [clocked_register_names] 30 40 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
+balance_registers [port_register_pins] 15 40 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # ELECTRICAL AND TIMING REPAIR
 # Hold is repaired with 8 ps in hand, since timed flat inside the top it reads up to 6 ps worse.
 repair_design -verbose

@@ -7,10 +7,13 @@ set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS
 # The stock 25% set aside on every layer overflowed by a few tracks in the band of input pins and registers along
-# the north edge, while M4 to M6 stayed three quarters empty. M2 keeps a larger reserve for pin access.
+# the north edge, while M4 to M6 stayed three quarters empty. With 15% on M2 and 10% above, global route used M2
+# and M3 to 45% and M5 and M6 to 10% and 5%, and the detailed router's first pass left 19,657 to 31,728 violations
+# (tile_route_1). M2 and M3 now keep the stock reserve and more, which moves wires up to the emptier layers.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3-M6 0.10
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.10
 
 # GLOBAL ROUTE
 pin_access

@@ -427,6 +427,16 @@ foreach branch [dict keys $roots] {
 }
 puts "trunk: $delays delay buffers"
 
+# REGISTERS ON THE MEAN
+# Every register is brought within 40 ps of the mean clock arrival of the top's registers at both corners, and those
+# on the scheduler, L1 and triangle ports within 15 ps. Without this step, the L1 inputs into the fill and miss
+# queues missed setup by up to 216 ps, since those registers at the west end were clocked early against the mean
+# (top_final_1).
+source $project_dir/flow/common/port_clock.tcl
+file delete $build_dir/4_1_cts.port_clock.rpt
+balance_registers [clocked_register_names] 40 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
+balance_registers [port_register_pins] 15 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
+
 # The tree before repair is kept, so that repair can be tried again without building the tree.
 write_db $build_dir/4_0_tree.odb
 
