@@ -69,6 +69,12 @@ tile-gds: $(TILE)/6_final.gds
 tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_typical.lib $(TILE)/rtu_tile_fast.lib
 tile-views: tile-abstract
 
+# A trial route stops after ROUTE_ITERATIONS passes of the detailed router and keeps its violations. The count is
+# part of the route's key, so that a full route never takes a trial's database.
+ROUTE_ITERATIONS ?=
+export ROUTE_ITERATIONS
+ROUTE_KEY = <(echo route iterations $(ROUTE_ITERATIONS))
+
 # The tile's key counts only its own RTL, so that a change at the top leaves the tile's stages alone.
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rtu_tile.json"))["files"]))')
 TILE_SYNTH_INPUTS := $(TILE_RTL) flow/rtu_tile/config.mk flow/common/synth.tcl
@@ -100,7 +106,7 @@ $(TILE)/4_1_cts.odb: $(TILE)/3_3_place.odb FORCE
 $(TILE)/5_1_route_global.odb: $(TILE)/4_1_cts.odb FORCE
 	$(call stage,rtu_tile,route_global,$@,$<,flow/common/vt.tcl)
 $(TILE)/5_2_route.odb: $(TILE)/5_1_route_global.odb FORCE
-	$(call stage,rtu_tile,route_detail,$@,$<)
+	$(call stage,rtu_tile,route_detail,$@,$<,$(ROUTE_KEY))
 $(TILE)/6_final.odb: $(TILE)/5_2_route.odb FORCE
 	$(call stage,rtu_tile,final,$@,$<,flow/common/final.tcl flow/common/names.tcl)
 $(TILE)/6_final.gds: $(TILE)/6_final.odb FORCE
@@ -171,7 +177,7 @@ $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb FORCE
 $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
 	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE
-	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON))
+	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON) $(ROUTE_KEY))
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE
 	$(call stage,rtu_top,final,$@,$<,$(TOP_COMMON) flow/common/final.tcl flow/common/names.tcl)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE

@@ -6,8 +6,13 @@ set_propagated_clock [all_clocks]
 # DETAILED ROUTE
 # Nothing is routed above M6, since the top runs its own wires and straps over the tile from M7 up.
 set_routing_layers -signal M2-M6 -clock M4-M6
+# A trial route stops after ROUTE_ITERATIONS passes of the router, and its violations stay in the database.
+set iteration_limit {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set iteration_limit [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
 detailed_route -output_drc $build_dir/5_2_route.drc.rpt -output_maze $build_dir/5_2_route.maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 {*}$iteration_limit
 
 # ROUTER RESULT
 set violations [detailed_route_num_drvs]

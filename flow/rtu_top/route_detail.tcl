@@ -6,8 +6,13 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 # Signals stop at M7, which alone crosses the tiles. M8 and M9 carry the supply.
+# A trial route stops after ROUTE_ITERATIONS passes of the router, and its violations stay in the database.
+set iteration_limit {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set iteration_limit [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
 detailed_route -output_drc $build_dir/5_2_route.drc.rpt -output_maze $build_dir/5_2_route.maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1 {*}$iteration_limit
 
 # ROUTER RESULT
 set violations [detailed_route_num_drvs]
