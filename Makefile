@@ -48,7 +48,7 @@ endef
 .PHONY: FORCE tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-cts \
 	tile-route-global tile-route tile-final tile-gds tile-views tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-cts top-route-global \
-	top-route top-final top-gds top-bumps \
+	top-route top-final top-gds top-views top-bumps \
 	check-tile check-top check-selftest early-tile early-top ci-flow ci-early clean-tile clean-top
 FORCE:
 
@@ -117,13 +117,14 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb FORCE
 # slow clock-to-output. The views come from the routed tile with its extracted parasitics, so the top waits for it.
 # TILE_VIEW_SOURCE=3_3_place gives views of the placed tile, for an early look at the top.
 TILE_VIEW_SOURCE ?= 6_final
+TILE_ABSTRACT := flow/rtu_tile/abstract.tcl flow/common/abstract.tcl constraints/rtu_tile.sdc
 $(TILE)/rtu_tile_slow.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key flow/rtu_tile/abstract.tcl $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=slow,_slow))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=slow,_slow))
 $(TILE)/rtu_tile.lef: $(TILE)/rtu_tile_slow.lib
 $(TILE)/rtu_tile_typical.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key flow/rtu_tile/abstract.tcl $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical,_typical))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical,_typical))
 $(TILE)/rtu_tile_fast.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key flow/rtu_tile/abstract.tcl $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,_fast))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,_fast))
 
 clean-tile:
 	rm -rf $(TILE) build/flow_tile
@@ -142,6 +143,7 @@ top-route-global: $(TOP)/5_1_route_global.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
+top-views: $(TOP)/rtu_top.lef $(TOP)/rtu_top_slow.lib $(TOP)/rtu_top_typical.lib $(TOP)/rtu_top_fast.lib
 
 TOP_SYNTH_INPUTS := $(RTL) flow/rtu_top/config.mk flow/common/synth.tcl
 TOP_COMMON := flow/rtu_top/setup.tcl
@@ -183,6 +185,16 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 	$(call keyed,$@,$<.key $(TILE)/6_final.gds.key flow/common/gds.py,\
 		FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds.py rtu_top build/rtu_top 2>&1 | tee build/rtu_top/gds.log)
+
+# The same views of the routed top, for the level above.
+TOP_ABSTRACT := flow/rtu_top/abstract.tcl flow/common/abstract.tcl constraints/rtu_top.sdc $(TOP_COMMON)
+$(TOP)/rtu_top_slow.lib: $(TOP)/6_final.odb FORCE
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=slow,_slow))
+$(TOP)/rtu_top.lef: $(TOP)/rtu_top_slow.lib
+$(TOP)/rtu_top_typical.lib: $(TOP)/6_final.odb FORCE
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=typical,_typical))
+$(TOP)/rtu_top_fast.lib: $(TOP)/6_final.odb FORCE
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=fast,_fast))
 
 # The drop analysis's feed points at the bump sites, from the top's power grid.
 top-bumps: $(TOP)/2_3_pdn.odb
@@ -283,7 +295,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-gds tile-views || status=1; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
+	$(MAKE) --no-print-directory top-gds top-views || status=1; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; echo "OWN CHECK FAIL: $$check"; }; \

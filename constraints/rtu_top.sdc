@@ -52,7 +52,11 @@ if {$mode eq "flow"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model would count the clock port's driver into
+# every arc of the model.
+if {![info exists ::rtu_timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 # PORT GROUPS
