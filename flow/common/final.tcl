@@ -1,7 +1,12 @@
 # FILL
 # Plain fillers only. Decap cells carry M1 shapes of their own, which can break spacing to wires that are
-# already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# already routed. Each threshold flavour has its own fillers, because a gap is filled with the implant of the cells
+# beside it.
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

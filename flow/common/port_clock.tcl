@@ -176,7 +176,7 @@ proc balance_registers {names window reach delay_master report_file label} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] clock_balance_$balance_buffers]
             $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block clock_balance_$balance_buffers]
+            set output [odb::dbNet_create $block clock_balance_net_$balance_buffers]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output

@@ -397,7 +397,7 @@ proc add_delay {root} {
     set feed_net [[$root findITerm A] getNet]
     lassign [pin_center [$root findITerm A]] x y
     set delay [place_new clock_delay_$delays BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y]
-    set net [odb::dbNet_create $block clock_delay_$delays]
+    set net [odb::dbNet_create $block clock_delay_net_$delays]
     $net setSigType CLOCK
     [$root findITerm A] disconnect
     [$delay findITerm A] connect $feed_net

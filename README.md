@@ -65,10 +65,11 @@ levels.
 
 Other targets: `make model` (tests and case regeneration), `make bench`, one target per flow stage (`make tile-synth`
 ... `tile-place`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, and the same
-`top-` stages), `make check-tile`, `make check-top`, and the project's own checks (`check-scan-tile`, `check-scan-top`,
+`top-` stages, `top-views` included), `make check-tile`, `make check-top`, and the project's own checks (`check-scan-tile`, `check-scan-top`,
 `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
-runs again only when the content of its scripts or of the stages before it changes.
+runs again only when the content of its scripts or of the stages before it changes. `ROUTE_ITERATIONS=N` stops the
+detailed router after N passes for a trial route, which keeps its violations and is keyed apart from a full route.
 
 ## Tools
 
