@@ -12,19 +12,22 @@ proc free_port_names {} {
     }
 }
 
-# Renames every instance whose name holds a backslash. Scan stitching names each lockup latch after its tile,
-# escapes included, and the SPEF writer keeps the escapes where the Verilog writer drops them, so the two would not
-# match.
+# Renames every instance whose name holds a backslash or a dollar sign. Scan stitching names each lockup latch after
+# its tile, escapes included, and synthesis names each flop after its cell type ($_DFFE_PP_). The SPEF writer escapes
+# both, but the Verilog writer drops the backslash and the timer's SPEF reader keeps the escaped dollar, so the pins of
+# such instances would match no parasitics.
 proc free_instance_names {} {
     set block [ord::get_db_block]
+    set renamed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string first "\\" $name] < 0} continue
-        set clean [string map {"\\" ""} $name]
+        set clean [string map {"\\" "" "$" "_"} $name]
+        if {$clean eq $name} continue
         if {[$block findInst $clean] ne "NULL"} {
             utl::error FLW 41 "cannot rename $name, since $clean exists"
         }
         $inst rename $clean
-        puts "names: instance $name renamed $clean"
+        incr renamed
     }
+    puts "names: $renamed instances renamed without backslashes and dollar signs"
 }
