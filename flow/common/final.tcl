@@ -15,6 +15,7 @@ check_supplies
 source $project_dir/flow/common/names.tcl
 free_port_names
 free_instance_names
+free_net_names
 
 # DATABASE AND HAND-OFF FILES
 # Written ahead of extraction, which drops the router's patches from the database.

@@ -31,3 +31,18 @@ proc free_instance_names {} {
     }
     puts "names: $renamed instances renamed without backslashes and dollar signs"
 }
+
+# Renames every net that shares its name with an instance. Verilog has one name space for both, so the netlist
+# readers of Verilator and Yosys stop on such a pair.
+proc free_net_names {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        if {[$block findNet ${name}_net] ne "NULL"} {
+            utl::error FLW 42 "cannot rename net $name, since ${name}_net exists"
+        }
+        $net rename ${name}_net
+        puts "names: net $name renamed ${name}_net, since an instance has its name"
+    }
+}
