@@ -631,8 +631,10 @@ module rtu_top
     end
   end
 
+  // The reset port is part of the condition because the registered reset holds any value until the port's reset
+  // has passed down its pipeline.
   always_ff @(posedge clk) begin
-    if (west_rst_n && clear_valid) begin
+    if (rst_n && west_rst_n && clear_valid) begin
       no_access_before_clear: assert (access_valid == '0);
     end
   end
