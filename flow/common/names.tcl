@@ -12,16 +12,20 @@ proc free_port_names {} {
     }
 }
 
-# Renames every instance whose name holds a backslash or a dollar sign. Scan stitching names each lockup latch after
-# its tile, escapes included, and synthesis names each flop after its cell type ($_DFFE_PP_). The SPEF writer escapes
-# both, but the Verilog writer drops the backslash and the timer's SPEF reader keeps the escaped dollar, so the pins of
-# such instances would match no parasitics.
+# Renames every instance whose name holds a backslash, a dollar sign, a bracket or a dot. Scan stitching names each
+# lockup latch after its tile, escapes included, and synthesis names cells after generate blocks and register bits
+# (g_scale_child[1].g_scale_axis[0] and ended[2]$_SDFFE_PP0P_). The SPEF writer escapes these characters, and the
+# timer's SPEF reader keeps the escapes of a dot or an inner bracket, so those pins would match no parasitics.
+proc clean_name {name} {
+    return [string map {"\\" "" "$" "_" "[" "_" "]" "_" "." "_"} $name]
+}
+
 proc free_instance_names {} {
     set block [ord::get_db_block]
     set renamed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set clean [string map {"\\" "" "$" "_"} $name]
+        set clean [clean_name $name]
         if {$clean eq $name} continue
         if {[$block findInst $clean] ne "NULL"} {
             utl::error FLW 41 "cannot rename $name, since $clean exists"
@@ -29,20 +33,27 @@ proc free_instance_names {} {
         $inst rename $clean
         incr renamed
     }
-    puts "names: $renamed instances renamed without backslashes and dollar signs"
+    puts "names: $renamed instances renamed"
 }
 
-# Renames every net that shares its name with an instance. Verilog has one name space for both, so the netlist
-# readers of Verilator and Yosys stop on such a pair.
+# Renames every net that is not a port's and whose name holds those characters or is an instance's. Verilog has one
+# name space for nets and instances, so the netlist readers of Verilator and Yosys stop on such a pair.
 proc free_net_names {} {
     set block [ord::get_db_block]
+    set renamed 0
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[$block findInst $name] eq "NULL"} continue
-        if {[$block findNet ${name}_net] ne "NULL"} {
-            utl::error FLW 42 "cannot rename net $name, since ${name}_net exists"
+        if {[llength [$net getBTerms]]} continue
+        set clean [clean_name $name]
+        if {[$block findInst $clean] ne "NULL"} {
+            set clean ${clean}_net
         }
-        $net rename ${name}_net
-        puts "names: net $name renamed ${name}_net, since an instance has its name"
+        if {$clean eq $name} continue
+        if {[$block findNet $clean] ne "NULL"} {
+            utl::error FLW 42 "cannot rename net $name, since $clean exists"
+        }
+        $net rename $clean
+        incr renamed
     }
+    puts "names: $renamed nets renamed"
 }
