@@ -49,3 +49,19 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_top``
      - on the tile's global-route views the top places at +2.3 ps and misses by 216 ps (setup) and 229 ps (hold)
        after its tree, mostly on the L1 and scheduler ports; the port registers need a branch of their own
+   * - ``tile_route_2.rst``
+     - ``rtu_tile``
+     - every register is held within 30 ps of the mean clock arrival; global route moves wires off M2 and M3 with no
+       overflow; the full detailed route does not converge (7,739 violations in its fourth pass), over half of the
+       violations lie under the ``cmd_`` and ``node_`` pins, and the tile reaches GDS from a trial route of two passes
+   * - ``top_route_2.rst``
+     - ``rtu_top``
+     - the register balancing step does not converge at the top (registers from -207 to +240 ps of the mean); the
+       spread comes from balancing the trunk at SS alone with wire against cell delay, and from the depth behind the
+       clock gates; its 9,096 hold buffers leave 17 overflows where the west end meets the spine; three port inputs
+       reach logic before their first register, which the RTL freeze waits for
+   * - ``tile_signoff_1.rst``
+     - ``rtu_tile``
+     - the first full sign-off runs of the tile; names with brackets, dots and dollar signs kept the timer from its
+       parasitics and a net named like its buffer stopped the netlist readers, both fixed in the final stage; the
+       tile then misses setup by 29 ps, and its route, RTL pairing, reset assertions and tile-level mutants stay open

@@ -14,3 +14,8 @@ tile_route_1,rtu_tile,5_1_route_global (5_2_route started),0.1,0,7.4,0,,63,66253
 top_final_1,rtu_top,4_1_cts (5_1_route_global started),-216.1,-70390.2,-228.6,,,65,79937,208565 (macros included),40,RTL f1d33eb; tile views from the tile's global route; five clock branches; 8867 hold buffers then stopped at the limit
 ci_3,rtu_tile,3_1_global,,,,,,,,,24.5,.ci/run on a clean clone of 0f40a07 with an empty HOME; passed while the tile and top were routing
 idle_cts_1,rtu_top,check-idle-power,,,,,,,,,18,top 4_1_cts and tile 5_1_route_global with placement parasitics; idle 15.7 mW against load 187.8 mW (8.4%)
+ci_4,rtu_tile,3_1_global,,,,,,,,,16,.ci/run on a clean clone of de35feb with an empty HOME; passed beside the first stages of both levels
+tile_route_2,rtu_tile,6_final (trial route of two router passes),-29.4,-276.8,1.6,0,9437,62.2,66287,9105,109,RTL c4b7192 with de35feb flow; registers within 30 ps of the mean; full route stopped at 7739 violations in its fourth pass; figures from signoff_tile_2
+top_route_2,rtu_top,5_1_route_global (stopped with overflow),-263.3,-42408.6,-343.5,17,,65 (macros included),82471,208791 (macros included),208,RTL f1d33eb on tile views of 4_1_cts; registers -206.6 to +239.8 ps of the mean; 9096 hold buffers; overflow where the west end meets the spine
+signoff_tile_1,rtu_tile,signoff (e245606 final),-5.8,,-18.4,,558,62.6,66287,9105,18,SIGNOFF FAIL; 7 checks could not read the netlist; 46758 nets without parasitics
+signoff_tile_2,rtu_tile,signoff (8843292 final),-29.4,-276.8,1.6,,558,62.6,66287,9105,31,SIGNOFF FAIL on slack structure rtl gatesim mutants routing drc lvs record; 18 checks pass; IR 0.048%

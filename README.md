@@ -9,15 +9,20 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after placement: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
 
-**The design is not signed off.** Both levels are placed and their clock trees are built. The tile has been globally
-routed and is in detailed routing, and the top has been through its clock tree and into global routing. No level has
-reached GDS, and no full `signoff run` has been made, so most sign-off checks have not run yet.
+**The design is not signed off.** In the first pass to GDS, the tile went through a trial detailed route of two
+router passes (its full route did not converge in the time of the pass), final, GDS and a full `signoff run`, which
+fails (see the last row). The top was placed and its clock tree built, and its global route stopped with 17
+overflows where the west end meets the spine, so the top has no GDS and no full sign-off run yet. The top's clock
+tree spreads its registers over 446 ps, and that spread is the cause of its timing misses and of the hold buffers
+that crowd the west end (runs/top_route_2.rst). The RTL is not frozen: the same record lists the port changes that
+this pass asks for.
 
 ## Targets and measured results
 
-Figures from the bench and signoff rest on the RTL. Flow figures are at the slow corner (setup) and the fast corner
-(hold) with placement or global-route parasitics, and the top's rest on the tile's timing views and the SRAMs' typical
-views, so they are estimates. "Not measured" means that the stage that gives the figure has not run.
+Figures from the bench rest on the RTL. Flow figures are at the slow corner (setup) and the fast corner (hold) with
+placement or global-route parasitics, and the top's rest on the tile's timing views and the SRAMs' typical views, so
+they are estimates. The tile's sign-off figures are from extracted parasitics of a trial route that still has router
+violations. "Not measured" means that the stage that gives the figure has not run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -29,20 +34,24 @@ views, so they are estimates. "Not measured" means that the stage that gives the
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes | ca6db3c |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +18.3 ps | `tile_place_2`, repeated exactly by the rebuild at bc1818d |
 | Top setup at SS after placement (R13) | WNS -50 ps or better | +16.1 ps (bc1818d), +2.3 ps with the shared FIFO and the routed-tile views | `top_place_4`, `top_final_1` |
-| Tile after clock tree and global route | setup and hold met | setup +0.1 ps, hold +7.4 ps, no overflow | `tile_route_1` |
-| Top after clock tree | setup and hold met | setup -216.1 ps, hold -228.6 ps (open, runs/top_cts_trials.rst) | 0f40a07, `top_final_1` |
-| Top global route overflow (R12) | none in the spine | 0 on every layer, spine included | first top netlist, `top_route_1` (ce34f46) |
-| Tile utilization | 58% at the start | 52.2% at floorplan, 56.3% placed | `check-floorplan-figures` on `tile_place_2` |
-| Plain channels between tiles | at most 10 um | 4.33 um | `check-floorplan-figures` on `top_place_4` |
-| SLVT share | at most 25% per level | tile 20.4% after global route, top 17.9% after the clock tree | `make check-vt-share` on `tile_route_1` and `top_final_1` (e1540d5) |
+| Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +1.3 ps, hold +4.7 ps; every register within -29.9 to +21.5 ps of the mean arrival, port registers -11.5 to +14.8 ps | de35feb, `tile_route_2` |
+| Tile after global route | setup and hold met, no overflow | setup -10.1 ps, hold +6.2 ps, no overflow | de35feb, `tile_route_2` |
+| Tile detailed route | no violation | 9,437 router violations after a trial route of two passes; the full route was stopped at 7,739 in its fourth pass, over half of them under the `cmd_` and `node_` pins | ae3218f, `tile_route_2` |
+| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | setup -29.4 ps at SS (22 endpoints from the `node_data` port registers), hold met everywhere (+1.6 ps at FF); skew 56.1 ps, port skew 15.3 ps | 8843292, `signoff run signoff/rtu_tile.toml` (`tile_signoff_1`) |
+| Top after clock tree | setup and hold met | setup -263.3 ps, hold -343.5 ps after 9,096 hold buffers; registers from -206.6 to +239.8 ps of the mean arrival, traced to the trunk and the gated branches | de35feb, `top_route_2` |
+| Top global route overflow (R12) | none in the spine | 0 on every layer with the first netlist and no tree (`top_route_1`, ce34f46); 17 after the tree and its hold buffers, all where the west end meets the spine, and global route stopped there | de35feb, `top_route_2` |
+| Tile utilization | 58% at the start | 52.2% at floorplan, 56.3% placed, 62.2% final | `make check-floorplan-figures` on `tile_route_2` (8843292) |
+| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_2` (8843292) |
+| SLVT share | at most 25% per level | tile 20.4% after global route, top 17.3% after the clock tree | `make check-vt-share` on `tile_route_2` and `top_route_2` (de35feb) |
 | Tile size | about 26,000 cells (estimate) | 58,545 cells synthesized, so the plan was corrected | `tile_place_2`, runs/synthesis_sizes.rst |
 | Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 65,493 cells synthesized (open) | f7ecf5f |
-| Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` at 0f40a07 |
-| Scan shift through every chain | every chain intact | tile 4 x 2,193 and top 16 x 7,571 flops shift intact on the placed databases; the routed ones are not measured | `make check-scan-tile`, `check-scan-top` |
+| Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
+| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; top: 16 x 7,571 intact when placed, the routed top not measured | `make check-scan-tile` on `tile_route_2` (8843292); `check-scan-top` on `top_place_4` |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 8.4% (15.7 of 187.8 mW) with both clock trees, on the top after its tree and the tile after global route, placement parasitics, so an estimate | `make check-idle-power` on `top_final_1` and `tile_route_1` (f51950b) |
-| Hold at FF, skew across the hierarchy (100 ps), flat timing, static IR (2%) | | not measured | |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24.5 minutes beside two routing runs | 0f40a07 |
-| Sign-off | `SIGNOFF PASS` at both levels | not run | |
+| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.048% (0.33 mV) at sign-off; top not measured | 8843292, `tile_signoff_1` |
+| Hold at FF and skew across the hierarchy (100 ps), flat timing | met | not measured: the top has no routed netlist | |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 16 minutes beside the first stages of both levels | de35feb |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on slack, structure, rtl, gatesim, mutants, routing, drc, lvs and record; power (2.31 mW on the workload) and static drop (0.048% against the tile's 0.5%) pass; every other check passes. Top: not run, since it has no final database | 8843292, `tile_signoff_1` |
 
 Open items are listed in `signoff/pending` and in the run records.
 
