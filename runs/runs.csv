@@ -19,3 +19,4 @@ tile_route_2,rtu_tile,6_final (trial route of two router passes),-29.4,-276.8,1.
 top_route_2,rtu_top,5_1_route_global (stopped with overflow),-263.3,-42408.6,-343.5,17,,65 (macros included),82471,208791 (macros included),208,RTL f1d33eb on tile views of 4_1_cts; registers -206.6 to +239.8 ps of the mean; 9096 hold buffers; overflow where the west end meets the spine
 signoff_tile_1,rtu_tile,signoff (e245606 final),-5.8,,-18.4,,558,62.6,66287,9105,18,SIGNOFF FAIL; 7 checks could not read the netlist; 46758 nets without parasitics
 signoff_tile_2,rtu_tile,signoff (8843292 final),-29.4,-276.8,1.6,,558,62.6,66287,9105,31,SIGNOFF FAIL on slack structure rtl gatesim mutants routing drc lvs record; 18 checks pass; IR 0.048%
+ci_5,rtu_tile,3_1_global,,,,,,,,,17,.ci/run on a clean clone of 000b8c3 with an empty HOME; passed beside the tile's second sign-off run

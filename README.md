@@ -50,7 +50,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Idle power, standard cells, every tile drained | at most 15% of full load | 8.4% (15.7 of 187.8 mW) with both clock trees, on the top after its tree and the tile after global route, placement parasitics, so an estimate | `make check-idle-power` on `top_final_1` and `tile_route_1` (f51950b) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.048% (0.33 mV) at sign-off; top not measured | 8843292, `tile_signoff_1` |
 | Hold at FF and skew across the hierarchy (100 ps), flat timing | met | not measured: the top has no routed netlist | |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 16 minutes beside the first stages of both levels | de35feb |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 17 minutes beside the tile's sign-off run | 000b8c3 |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on slack, structure, rtl, gatesim, mutants, routing, drc, lvs and record; power (2.31 mW on the workload) and static drop (0.048% against the tile's 0.5%) pass; every other check passes. Top: not run, since it has no final database | 8843292, `tile_signoff_1` |
 
 Open items are listed in `signoff/pending` and in the run records.
