@@ -53,7 +53,9 @@ The second run, with ``-j 12`` beside the writing of the tile's views, took 31 m
        (+1.6 ps at FF), clock skew 56.1 ps, port skew 15.3 ps
    * - structure
      - could not run
-     - 6 constant outputs not listed (``msg_data[99]`` to ``[103]``, which the RTL ties low, and one more)
+     - 6 constant outputs not listed: ``msg_data[99]`` to ``[103]``, which no message kind uses, and ``req_slot[2]``,
+       the slot field's top bit at four slots. Both are tied low in the RTL. Listed under ``[[allow]]`` since, with
+       that reason, and ``--only structure`` then passes
    * - rtl
      - could not run
      - 96 of 8,559 registers differ in next state (``box_tester.entry_q_*``), and 206 registers of the RTL have no

@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains after synthesis, and the RTL ties scan_out low"
 
+# TIED OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["msg_data[99]", "msg_data[100]", "msg_data[101]", "msg_data[102]", "msg_data[103]", "req_slot[2]"]
+reason = "no message kind uses the payload bits above 98, and with four slots the top bit of the slot field is zero; the RTL ties both low so that the ports keep the interface's widths"
+
 # SPINE BUDGETS
 # The tile keeps 450 ps of each spine cycle for its input and output registers, and the top 550 ps for the wire
 # along the row (the plan's constraints and budgets section).

@@ -51,7 +51,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.048% (0.33 mV) at sign-off; top not measured | 8843292, `tile_signoff_1` |
 | Hold at FF and skew across the hierarchy (100 ps), flat timing | met | not measured: the top has no routed netlist | |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 17 minutes beside the tile's sign-off run | 000b8c3 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on slack, structure, rtl, gatesim, mutants, routing, drc, lvs and record; power (2.31 mW on the workload) and static drop (0.048% against the tile's 0.5%) pass; every other check passes. Top: not run, since it has no final database | 8843292, `tile_signoff_1` |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on slack, rtl, gatesim, mutants, routing, drc, lvs and record; power (2.31 mW on the workload) and static drop (0.048% against the tile's 0.5%) pass; every other check passes, and structure passes since the tied outputs are listed (`--only structure`). Top: not run, since it has no final database | 8843292, `tile_signoff_1` |
 
 Open items are listed in `signoff/pending` and in the run records.
 
