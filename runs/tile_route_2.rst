@@ -139,7 +139,9 @@ The final stage first stopped in ``filler_placement`` (``DPL-0050 No fillers fou
 the implant of the cells beside it, and it now offers the fillers of all three Vts. Its own timing report reads the
 SPEF with the names split at each ``/``, so over a thousand nets stay without parasitics there (STA-1650) and its
 figures (setup -13.2 ps, hold -12.3 ps) are not used. The sign-off run extracts and reads its own parasitics, with
-every loaded net annotated, and its figures are in ``tile_signoff_1``.
+every loaded net annotated, and its figures are in ``tile_signoff_1``. The tile's views (``make tile-views``) read
+the same SPEF, so their arcs also rest on partial parasitics (STA-1648 in their logs), and the top must not be
+built on them until the flow writes its SPEF so that its own reader takes the names whole.
 
 .. image:: rtu_tile_final.png
 
