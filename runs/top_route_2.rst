@@ -50,9 +50,9 @@ the fill-queue head at -177.5 ps), which met at placement with an ideal clock. H
 whose clocks differ by over 200 ps, such as ``g_row[0].u_row/request_q[4]`` (637.5 ps at FF) into
 ``g_row[0].u_row/node_far_data_q[389]/SI`` (852.0 ps).
 
-A script on a copy of the tree before repair (``4_0_tree``) traced the clock path of each of the 16,156 registers
-at both corners and split its arrival into trunk wire, delay buffers, branch tree, clock gate, the tree behind the
-gate, and balance buffers. It found three causes:
+A one-off script, not kept in the repository, traced the clock path of each of the 16,156 registers on a copy of
+the tree before repair (``4_0_tree``) at both corners. It split each arrival into trunk wire, delay buffers, branch
+tree, clock gate, the tree behind the gate, and balance buffers, and found three causes:
 
 - Wire delay is the same at both corners (slow over fast 1.006), and cell delay is 1.77 times longer at SS. The
   branches were balanced at SS by adding buffers in front of the branches with the shorter trunk wire (283 ps of
