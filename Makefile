@@ -40,6 +40,17 @@ $(3) QT_QPA_PLATFORM=offscreen DESIGN=$(1) BUILD_DIR=build/$(1) PROJECT_DIR=$(CU
 	| tee build/$(1)/$(2)$(4).log
 endef
 
+# One session for each timing view. $(1) is the level, $(2) the source stage and $(3) the corner. The database
+# session writes the LEF, and the view itself where the level is only placed. A routed level's view is written by
+# the timer from its netlist and SPEF.
+define view
+$(call openroad_stage,$(1),abstract,VIEW_SOURCE=$(2) CORNERS=$(3),_$(3)); \
+	if [ -f build/$(1)/$(2).spef ]; then \
+		DESIGN=$(1) BUILD_DIR=build/$(1) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) VIEW_SOURCE=$(2) CORNERS=$(3) \
+			sta -no_init -no_splash -exit flow/$(1)/timing_view.tcl 2>&1 | tee build/$(1)/timing_view_$(3).log; \
+	fi
+endef
+
 # $(1) level, $(2) stage script, $(3) output, $(4) the stage before, $(5) other inputs.
 define stage
 $(call keyed,$(3),$(if $(4),$(4).key) flow/$(1)/$(2).tcl constraints/$(1).sdc $(COMMON) $(5),$(call openroad_stage,$(1),$(2)))
@@ -117,14 +128,15 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb FORCE
 # slow clock-to-output. The views come from the routed tile with its extracted parasitics, so the top waits for it.
 # TILE_VIEW_SOURCE=3_3_place gives views of the placed tile, for an early look at the top.
 TILE_VIEW_SOURCE ?= 6_final
-TILE_ABSTRACT := flow/rtu_tile/abstract.tcl flow/common/abstract.tcl constraints/rtu_tile.sdc
+TILE_ABSTRACT := flow/rtu_tile/abstract.tcl flow/common/abstract.tcl flow/rtu_tile/timing_view.tcl \
+	flow/common/timing_view.tcl constraints/rtu_tile.sdc
 $(TILE)/rtu_tile_slow.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=slow,_slow))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call view,rtu_tile,$(TILE_VIEW_SOURCE),slow))
 $(TILE)/rtu_tile.lef: $(TILE)/rtu_tile_slow.lib
 $(TILE)/rtu_tile_typical.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical,_typical))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call view,rtu_tile,$(TILE_VIEW_SOURCE),typical))
 $(TILE)/rtu_tile_fast.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
-	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_tile,abstract,VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,_fast))
+	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call view,rtu_tile,$(TILE_VIEW_SOURCE),fast))
 
 clean-tile:
 	rm -rf $(TILE) build/flow_tile
@@ -187,14 +199,15 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 		FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds.py rtu_top build/rtu_top 2>&1 | tee build/rtu_top/gds.log)
 
 # The same views of the routed top, for the level above.
-TOP_ABSTRACT := flow/rtu_top/abstract.tcl flow/common/abstract.tcl constraints/rtu_top.sdc $(TOP_COMMON)
+TOP_ABSTRACT := flow/rtu_top/abstract.tcl flow/common/abstract.tcl flow/rtu_top/timing_view.tcl \
+	flow/common/timing_view.tcl constraints/rtu_top.sdc $(TOP_COMMON)
 $(TOP)/rtu_top_slow.lib: $(TOP)/6_final.odb FORCE
-	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=slow,_slow))
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call view,rtu_top,6_final,slow))
 $(TOP)/rtu_top.lef: $(TOP)/rtu_top_slow.lib
 $(TOP)/rtu_top_typical.lib: $(TOP)/6_final.odb FORCE
-	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=typical,_typical))
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call view,rtu_top,6_final,typical))
 $(TOP)/rtu_top_fast.lib: $(TOP)/6_final.odb FORCE
-	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call openroad_stage,rtu_top,abstract,VIEW_SOURCE=6_final CORNERS=fast,_fast))
+	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call view,rtu_top,6_final,fast))
 
 # The drop analysis's feed points at the bump sites, from the top's power grid.
 top-bumps: $(TOP)/2_3_pdn.odb

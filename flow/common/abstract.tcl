@@ -1,16 +1,13 @@
-# PARASITICS
-# A routed level is timed from its extracted parasitics, a placed one from placement estimates.
+# TIMING VIEW
+# A placed level is timed here from placement estimates. A routed level's view is written by the timer from its
+# netlist and SPEF (timing_view.tcl), because this session cannot match the SPEF's flat names.
 set corner $::env(CORNERS)
 set spef $build_dir/$view_source.spef
 set routed [file exists $spef]
-if {$routed} {
-    read_spef -corner $corner $spef
-} else {
+if {!$routed} {
     estimate_parasitics -placement
+    write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 }
-
-# TIMING VIEW
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 
 # PHYSICAL VIEW, NETLIST AND CONSTRAINTS
 if {$corner eq "slow"} {

@@ -39,13 +39,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # EXTRACTION
-# The kit has one set of extraction rules, read at both corners.
+# The kit has one set of extraction rules. The SPEF is for the timer, which reads it with the Verilog netlist (the
+# timing views and flat timing). This session on the database cannot match the flat names that hold '/' to it, so
+# the report below times the routed level with placement estimates, and sign-off's extraction is the measure.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+# The writer gives '/' as the divider, but the names of the flat netlist hold '/' (box_tester/...), so the timer
+# would split them into a hierarchy that does not exist and drop their parasitics (STA-1650). No name holds '|'.
+exec sed -i {1,20s@^\*DIVIDER /$@*DIVIDER |@} $build_dir/6_final.spef
+estimate_parasitics -placement
 report_stage 6_final
 
 # CLOCK REPORT
