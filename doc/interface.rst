@@ -113,6 +113,11 @@ Top ports
      - 16 each
      - scan chains, stitched after synthesis (``scan_out`` is 0 in the RTL)
 
+A beat, result or node request moves at each clock edge at which its valid and ready are both high. Once the block
+raises ``sched_out_valid`` or ``l1_req_valid``, it holds the valid high and the data unchanged until the transfer. The
+block does not require the same of ``sched_in_valid``. A fill or leaf response is taken in every cycle in which its
+valid is high.
+
 Scheduler input beats
 ---------------------
 

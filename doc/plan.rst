@@ -154,8 +154,67 @@ split into two stages each (see the run records), so the budget is now used in f
 A leaf response that reaches the tile in cycle N is compared in N+1 and written in N+2, together with the stack cull.
 The written t-max is seen by every read in the next cycle and is forwarded to a push or refill cull in its own cycle.
 The bench measures the latency at the ports, from the fill of a root node on a cold node buffer to the first request
-for one of its children (``fill_to_request_cycles``), which adds the fill scheduling, the pop and the request path to
-the fourteen cycles.
+for one of its children (``fill_to_request_cycles``), which adds the fill port register, the fill scheduling, the pop
+and the request path to the fourteen cycles.
+
+Port registers of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output of the top leaves a register. Each functional input reaches only registers of its own port, through at
+most the few gates of their enables and valid bits. The scan ports are timed in ``shift`` mode and are not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Logic between port and register
+   * - ``rst_n``
+     - first stage of the west, spine and east reset pipelines
+     - none
+   * - ``sched_in_valid``
+     - dispatch beat valid bit and ready register, beat register enable
+     - the beat register's enable, and up to three gate levels into the valid bit and the ready register
+   * - ``sched_in_data``
+     - dispatch beat register
+     - none
+   * - ``sched_in_ready``
+     - dispatch ready register
+     - none
+   * - ``sched_out_valid``, ``sched_out_data``
+     - result port register
+     - none
+   * - ``sched_out_ready``
+     - result port register and skid valid bit
+     - up to two gate levels into the port register's enables and the skid valid bit
+   * - ``l1_req_valid``, ``l1_req_addr``, ``l1_req_tag``
+     - request port register
+     - none
+   * - ``l1_req_ready``
+     - request port register and skid valid bit
+     - up to two gate levels into the port register's enables and the skid valid bit
+   * - ``l1_fill_valid``, ``l1_fill_tag``, ``l1_fill_data``
+     - fill port register, ahead of the fill queue
+     - the enable of the tag and data
+   * - ``tri_req_valid``, ``tri_req_data``
+     - triangle request register
+     - none
+   * - ``tri_req_credit``
+     - credit register
+     - none
+   * - ``tri_hit_valid``, ``tri_hit_data``
+     - response port register, ahead of the hit queue
+     - the enable of the data
+
+The request and result ports each end in an output stage of two entries, the port register and a skid entry. The
+ready input reaches only that stage. The queue behind it reads the skid entry's valid bit, a register, and gives the
+stage nothing while the skid entry is full. An entry that the queue gives while the port is held waits in the skid
+entry and goes to the port register before anything newer. While ready stays high the stage adds no cycle. A node
+request takes its fill-queue reservation as it enters the stage.
+
+A fill is written to the fill queue one cycle after it arrives, from the port register. The queue has no space check.
+A fill always finds an entry, because each request holds a reservation from the stage until its fill leaves the queue,
+and there are ``FILL_DEPTH`` reservations for ``FILL_DEPTH`` entries.
 
 Sizes
 -----

@@ -1,4 +1,4 @@
-// Fill queue: node words from the L1, written straight from the port in arrival order.
+// Fill queue: node words from the L1, registered at the port and queued in arrival order.
 module rtu_fill_queue
   import rtu_pkg::*;
 (
@@ -23,16 +23,34 @@ module rtu_fill_queue
   output logic fill_idle
 );
 
+  // PORT REGISTER
+  // Only the tag and the 440 node bits that the tiles use are kept. The rest of the word is reserved or
+  // rewritten on the way into the bank. Fills that arrive while the block is in reset are dropped.
+  logic port_valid_q;
+  logic [31:0] port_tag_q;
+  logic [NODE_DATA_BITS-1:0] port_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= l1_fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_fill_valid) begin
+      port_tag_q <= l1_fill_tag;
+      port_data_q <= {l1_fill_data[447:128], l1_fill_data[119:0]};
+    end
+  end
+
   // QUEUE
-  // Each entry keeps the tag and the 440 node bits that the tiles use; the rest of the word
-  // is reserved or rewritten on the way into the bank.
-  logic accept;
+  // The queue needs no space check, because each fill holds the entry that its request reserved until the
+  // fill is popped.
   logic [NODE_DATA_BITS+31:0] head_next;
   logic head_load;
   logic empty;
-
-  // Fills that arrive while the block is in reset are dropped.
-  assign accept = l1_fill_valid && rst_n;
 
   rtu_fifo #(
     .WIDTH(32 + NODE_DATA_BITS),
@@ -40,8 +58,8 @@ module rtu_fill_queue
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(accept),
-    .push_data({l1_fill_tag, l1_fill_data[447:128], l1_fill_data[119:0]}),
+    .push(port_valid_q),
+    .push_data({port_tag_q, port_data_q}),
     .pop(fill_pop),
     .head(),
     .head_next(head_next),
@@ -89,6 +107,6 @@ module rtu_fill_queue
   assign head_gen = head_gen_q;
   assign head_node = head_node_q;
   assign head_data = head_data_q;
-  assign fill_idle = empty;
+  assign fill_idle = empty && !port_valid_q;
 
 endmodule

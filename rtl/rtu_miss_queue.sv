@@ -44,12 +44,12 @@ module rtu_miss_queue
   logic [1:0][ENTRY_BITS-1:0] staged_entry;
   logic [1:0] stage_valid_q;
   logic [1:0] push_count;
+  logic request_load;  // the head enters the port stage
   logic request_valid_q;
-  logic request_fire;
-  logic request_load;
+  logic skid_valid_q;
 
   // The stage keeps the low address bits and their carry, added in the tag-compare stage. The upper bits are
-  // chosen by that carry as the entry is written, so the request register takes a plain multiplexer of entries.
+  // chosen by that carry as the entry is written, so the port stage takes a plain multiplexer of entries.
   // The node base cannot change while a miss is queued, because a configuration beat waits for the drain.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -77,8 +77,7 @@ module rtu_miss_queue
   end
 
   assign push_count = 2'(stage_valid_q[0]) + 2'(stage_valid_q[1]);
-  assign request_fire = request_valid_q && l1_req_ready;
-  assign request_load = (!request_valid_q || request_fire) && ((count_q != '0) || (|stage_valid_q))
+  assign request_load = !skid_valid_q && ((count_q != '0) || (|stage_valid_q))
                         && (reserved_q < ($clog2(FILL_DEPTH+1))'(FILL_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -87,7 +86,6 @@ module rtu_miss_queue
       read_q <= '0;
       count_q <= '0;
       reserved_q <= '0;
-      request_valid_q <= 1'b0;
     end else begin
       write_q <= write_q + POINTER_BITS'(push_count);
       if (request_load) begin
@@ -95,11 +93,6 @@ module rtu_miss_queue
       end
       count_q <= count_q + COUNT_BITS'(push_count) - COUNT_BITS'(request_load);
       reserved_q <= reserved_q + ($clog2(FILL_DEPTH+1))'(request_load) - ($clog2(FILL_DEPTH+1))'(fill_release);
-      if (request_load) begin
-        request_valid_q <= 1'b1;
-      end else if (request_fire) begin
-        request_valid_q <= 1'b0;
-      end
     end
   end
 
@@ -140,7 +133,7 @@ module rtu_miss_queue
     end
   end
 
-  // REQUEST REGISTER
+  // HEAD
   // An empty queue is bypassed: the first staged miss is written to the entry at the read pointer in this cycle
   // and is taken from the stage, so the stage costs no latency.
   logic [ENTRY_BITS-1:0] head;
@@ -162,15 +155,43 @@ module rtu_miss_queue
 
   assign {head_tile, head_slot, head_gen, head_node, head_address} = head;
 
+  // PORT STAGE
+  // Only this stage sees l1_req_ready. A request that leaves the queue while the port register is held waits in
+  // the skid entry, and the queue sends nothing while the skid entry is full. The reservation is taken as the
+  // request enters the stage.
+  logic [73:0] request;
+  logic [73:0] skid_q;
+  logic port_open;
+
+  assign request = {head_address, head_node, head_gen, SLOT_BITS'(head_slot), head_tile};
+  assign port_open = !request_valid_q || l1_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (port_open) begin
+        request_valid_q <= skid_valid_q || request_load;
+      end
+      skid_valid_q <= !port_open && (skid_valid_q || request_load);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (request_load) begin
-      l1_req_addr <= head_address;
-      l1_req_tag <= {head_node, head_gen, SLOT_BITS'(head_slot), head_tile};
+      skid_q <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_open && (skid_valid_q || request_load)) begin
+      {l1_req_addr, l1_req_tag} <= skid_valid_q ? skid_q : request;
     end
   end
 
   assign l1_req_valid = request_valid_q;
   assign miss_count = count_q + COUNT_BITS'(stage_valid_q[0]) + COUNT_BITS'(stage_valid_q[1]);
-  assign miss_idle = (count_q == '0) && !(|stage_valid_q) && !request_valid_q && (reserved_q == '0);
+  assign miss_idle = (count_q == '0) && !(|stage_valid_q) && !request_valid_q && !skid_valid_q && (reserved_q == '0);
 
 endmodule

@@ -4,6 +4,7 @@ module rtu_node_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,  // the top's reset port, for the assertion alone
   input  logic clear_valid,  // node base changed, on its way from the dispatch unit
   input  logic [NODE_BITS-1:0] node_base_low,  // node base bits 23:0, on the same way
 
@@ -81,8 +82,10 @@ module rtu_node_buffer
     end
   end
 
+  // The reset port is part of the condition because the registered reset holds any value until the port's reset
+  // has passed down its pipeline.
   always_ff @(posedge clk) begin
-    if (rst_n && (clear_valid || clear_q)) begin
+    if (port_rst_n && rst_n && (clear_valid || clear_q)) begin
       no_access_in_clear: assert (access_valid == '0);
     end
   end

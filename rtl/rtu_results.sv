@@ -28,14 +28,14 @@ module rtu_results
   logic read_q;
   logic [1:0] count_q;
   logic [MSG_KEEP_BITS-1:0] payload;
-  logic take;
+  logic take;  // the head enters the port stage
   logic out_valid_q;
-  logic [ENTRY_BITS-1:0] out_q;
+  logic skid_valid_q;
 
   // A continuation carries no hit fields, so bits 98:88 are cleared for it.
   assign payload = push_continuation ? {11'd0, push_data[87:0]} : push_data;
   assign push_ready = (count_q != 2'(DEPTH));
-  assign take = (count_q != '0) && (!out_valid_q || sched_out_ready);
+  assign take = (count_q != '0) && !skid_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,23 +59,43 @@ module rtu_results
     end
   end
 
-  // PORT REGISTER
+  // PORT STAGE
+  // Only this stage sees sched_out_ready. A message taken while the port register is held waits in the skid
+  // entry, and the queue is not read while the skid entry is full.
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] skid_q;
+  logic [ENTRY_BITS-1:0] out_q;
+  logic port_open;
+
+  assign head = entry_q[read_q];
+  assign port_open = !out_valid_q || sched_out_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-    end else if (!out_valid_q || sched_out_ready) begin
-      out_valid_q <= (count_q != '0);
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (port_open) begin
+        out_valid_q <= skid_valid_q || take;
+      end
+      skid_valid_q <= !port_open && (skid_valid_q || take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      out_q <= entry_q[read_q];
+      skid_q <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_open && (skid_valid_q || take)) begin
+      out_q <= skid_valid_q ? skid_q : head;
     end
   end
 
   assign sched_out_valid = out_valid_q;
   assign sched_out_data = {(128 - ENTRY_BITS)'(0), out_q};
-  assign results_idle = (count_q == '0) && !out_valid_q;
+  assign results_idle = (count_q == '0) && !out_valid_q && !skid_valid_q;
 
 endmodule

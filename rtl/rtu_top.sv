@@ -336,6 +336,7 @@ module rtu_top
   rtu_node_buffer u_node_buffer (
     .clk(clk),
     .rst_n(west_rst_n),
+    .port_rst_n(rst_n),
     .clear_valid(clear_mid_q),
     .node_base_low(node_base_low_mid_q),
     .access_valid(access_valid),
