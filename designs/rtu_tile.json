@@ -73,7 +73,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=reset",
+      "+test=refine",
+      "+test=deep",
+      "+test=anyhit",
+      "+test=edges",
+      "+test=conflict",
+      "+test=results_backpressure",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

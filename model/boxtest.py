@@ -50,15 +50,14 @@ def differences(node, ray):
     return pairs
 
 
-def node_test(node, ray, tmin, tmax, planes=specified_planes):
-    """Test the four children of a node; tmin and tmax are the flushed FP32 values in force."""
+def child_bounds(node, ray, planes=specified_planes):
+    """Latest entry and earliest exit of each child over the three axes, before t-min and t-max."""
     diffs = differences(node, ray)
     scales = [math.ldexp(1.0, e - 127) for e in node.exponents]
-    hits = []
-    dists = []
+    bounds = []
     for child in node.children:
-        near = tmin
-        far = tmax
+        near = -INF
+        far = INF
         for axis in range(3):
             diff_lo, diff_hi = diffs[axis]
             inv_dn = ray.inv_dn[axis]
@@ -69,6 +68,17 @@ def node_test(node, ray, tmin, tmax, planes=specified_planes):
             entry, exit_ = slab(p_lo, p_hi, inv_dn, inv_up)
             near = max(near, entry)
             far = min(far, exit_)
+        bounds.append((near, far))
+    return bounds
+
+
+def node_test(node, ray, tmin, tmax, planes=specified_planes):
+    """Test the four children of a node; tmin and tmax are the flushed FP32 values in force."""
+    hits = []
+    dists = []
+    for child, (entry, exit_) in zip(node.children, child_bounds(node, ray, planes)):
+        near = max(tmin, entry)
+        far = min(tmax, exit_)
         hit = child.kind in (INTERNAL, LEAF) and near <= far
         hits.append(hit)
         dists.append(round_down(near) if hit else 0.0)

@@ -11,6 +11,8 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 LEAVES_NOTE = ("// Reachable leaves: words 0 to N - 1 give the address of the first entry of ray r's list and word N "
                "the end of the last, then the lists, each a sorted set of leaf addresses (29:0).\n")
+WALKS_NOTE = ("// Node walks: words 0 to N - 1 give the address of the first entry of ray r's list and word N the "
+              "end of the last, then the lists, each the node indices that the ray requests, in order.\n")
 
 
 def write_words(path, words, width, note=""):
@@ -61,12 +63,14 @@ class Case:
     scene: Scene
     rays: list
     depth: int
+    walks: bool = False  # write walks.hex, for a case whose rays find no hit
 
 
 def write_case(case, folder=CASES):
     path = Path(folder) / case.name
     path.mkdir(parents=True, exist_ok=True)
-    results = [trace_merged(case.scene, ray) for ray in case.rays]
+    walks = [[] for _ in case.rays]
+    results = [trace_merged(case.scene, ray, walk_log=walk) for ray, walk in zip(case.rays, walks)]
     meta = [len(case.rays), len(case.scene.nodes), len(case.scene.triangles), case.depth]
     write_words(path / "meta.hex", meta, 32)
     write_words(path / "nodes.hex", dict(case.scene.nodes), 512)
@@ -75,6 +79,10 @@ def write_case(case, folder=CASES):
     write_words(path / "expect.hex", [expect_word(result) for result in results], 128)
     write_words(path / "leaves.hex", leaf_words([reachable_leaves(case.scene, ray) for ray in case.rays]), 32,
                 LEAVES_NOTE)
+    if case.walks:
+        if any(result.hit for result in results):
+            raise ValueError(f"{case.name}: a ray with a hit has no fixed node order")
+        write_words(path / "walks.hex", leaf_words(walks), 32, WALKS_NOTE)
     return results
 
 
@@ -91,10 +99,19 @@ def leaf_words(sets):
     return words
 
 
+def read_lists(path, count):
+    words = read_words(path)
+    return [[words[k] for k in range(words[r], words[r + 1])] for r in range(count)]
+
+
 def read_leaves(name, count, folder=CASES):
     """The leaf sets of the case's count rays, as lists."""
-    words = read_words(Path(folder) / name / "leaves.hex")
-    return [[words[k] for k in range(words[r], words[r + 1])] for r in range(count)]
+    return read_lists(Path(folder) / name / "leaves.hex", count)
+
+
+def read_walks(name, count, folder=CASES):
+    """The node requests of the case's count rays, in order."""
+    return read_lists(Path(folder) / name / "walks.hex", count)
 
 
 def read_case(name, folder=CASES):

@@ -7,6 +7,7 @@ from .nodeword import EMPTY, EMPTY_ALT, LEAF
 from .numbers import INF, fp32_bits, fp32_round
 from .traversal import ANY_HIT, Ray, Scene
 from .triangle import Triangle
+from .vectors import walks_case
 
 PRIM_BASE = 0x1000
 CULL_BACK = 2
@@ -488,6 +489,29 @@ def limits():
         rays.append(make_ray((10.0 + sign * d, 1001.0, 1002.5), (sign, 0.0, 0.0), tmin=-2.1 * d, tmax=-0.75 * d,
                              root=wall))
 
+    # Refines of a full stack. The first child sends a leaf whose hit at 4.03 refines the ray, and pushes a chain
+    # and up to two siblings above the root's other children. The last of those holds the closest hit (4.01) at
+    # entry 4.0, on the 1/32 grid of the forced bases. The chain keeps the stack as it is while the refine is
+    # applied, so that child sits at stack entry 2 to 5 through the refine and must survive it.
+    for position in range(2, 6):
+        x = 500.0 + 4.0 * position
+        y = 2.0
+        grid = {"base": (x - 2.0, y - 2.0, 0.0), "exponents": (122, 122, 122)}
+        chain = Inner([Leaf([sliver(soup, x, y, 0.72)])], **grid)
+        for z in (0.7, 0.68, 0.66, 0.64, 0.62):
+            chain = Inner([Leaf([sliver(soup, x, y, z)]), chain], **grid)
+        above = [chain] + [Inner([Leaf([sliver(soup, x, y, z)])], **grid) for z in (0.8, 0.9)]
+        below = [Inner([Leaf([sliver(soup, x, y, z)])], **grid) for z in (1.0, 2.0)]
+        if position == 2:
+            above, below = above[:1], below[:1]
+        elif position < 5:
+            above = above[:position - 2]
+        closest = Inner([Leaf([sliver(soup, x, y, 4.0), flat(x, y, 4.01)])], **grid)
+        first = Inner([Leaf([sliver(soup, x, y, 0.5), flat(x, y, 4.03)])] + above, **grid)
+        node = Inner([first] + below + [closest], **grid)
+        subtrees.append(node)
+        rays.append(make_ray((x, y, 0.0), (0.0, 0.0, 1.0), tmax=(INF, 50.0)[position % 2], root=node))
+
     while len(subtrees) > 1:
         subtrees = [Inner(subtrees[i:i + 4]) for i in range(0, len(subtrees), 4)]
     return finish("limits", subtrees[0], rays)
@@ -531,4 +555,4 @@ def spill():
     return finish("spill", node, rays)
 
 
-DIRECTED = (limits, spill)
+DIRECTED = (limits, spill, walks_case)

@@ -81,8 +81,11 @@ def effective_any_hit(scene, flags):
     return scene.any_hit_policy == 1 or (scene.any_hit_policy in (0, 3) and bool(flags & ANY_HIT))
 
 
-def trace(scene, ray, box_log=None, leaf_log=None):
-    """Walk one ray with the tile's stack rules, applying each leaf response right after its node's push."""
+def trace(scene, ray, box_log=None, leaf_log=None, walk_log=None):
+    """Walk one ray with the tile's stack rules, applying each leaf response right after its node's push.
+
+    walk_log receives the index of every node that the ray tests, in the order of its node requests.
+    """
     view = ray.view()
     tmin = fp32_flushed(ray.tmin)
     tmax = fp32_flushed(ray.tmax)
@@ -118,6 +121,8 @@ def trace(scene, ray, box_log=None, leaf_log=None):
         tests += 1
         if box_log is not None:
             box_log.append((scene.nodes[pending], ray, tmax_bits))
+        if walk_log is not None:
+            walk_log.append(pending)
         pending = None
 
         # PUSH
@@ -165,14 +170,14 @@ def trace(scene, ray, box_log=None, leaf_log=None):
     return Result(ray.tag, has_hit, tmax_bits, prim, ended, bool(continuations), tests, continuations)
 
 
-def trace_merged(scene, ray, box_log=None, leaf_log=None):
+def trace_merged(scene, ray, box_log=None, leaf_log=None, walk_log=None):
     """The ray and its continuations, traced as new rays and merged to the closest hit."""
-    result = trace(scene, ray, box_log, leaf_log)
+    result = trace(scene, ray, box_log, leaf_log, walk_log)
     merged = replace(result, continuations=list(result.continuations))
     queue = list(result.continuations)
     while queue:
         node_index, tmax_bits = queue.pop(0)
-        extra = trace(scene, replace(ray, root=node_index, tmax=tmax_bits), box_log, leaf_log)
+        extra = trace(scene, replace(ray, root=node_index, tmax=tmax_bits), box_log, leaf_log, walk_log)
         merged.tests += extra.tests
         queue += extra.continuations
         merged.continuations += extra.continuations

@@ -1,12 +1,13 @@
 import math
 import random
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
-from .boxtest import RayView, node_test
-from .casefiles import CASES, write_words
-from .nodeword import EMPTY, EMPTY_ALT, INTERNAL, LEAF, Child, NodeWord, tile_node_data
+from .boxtest import RayView, child_bounds, node_test
+from .casefiles import CASES, Case, write_words
+from .nodeword import EMPTY, EMPTY_ALT, INTERNAL, LEAF, Child, NodeWord, leaf_address, tile_node_data
 from .numbers import BF16_MAX, INF, bf16_bits, fp32_bits, fp32_flushed, fp32_round, reciprocal, reciprocal_bits
-from .traversal import trace_merged
+from .traversal import Ray, Scene, trace_merged
+from .triangle import Triangle
 
 BOX_VECTORS = 4096
 RECIPROCAL_VECTORS = 4096
@@ -147,6 +148,55 @@ def cancelling_case(generator):
     return BoxCase(node.pack(), tuple(origin), tuple(direction), fp32(0.0), tmax)
 
 
+def short_value(generator):
+    """A significand of one to three bits, as the exact sums and their rounding boundaries need."""
+    return generator.choice((1.0, 1.0, 1.5, 1.25, 1.75, 1.125, 1.375, 1.625, 1.875))
+
+
+def short_offset(generator):
+    if generator.random() < 0.3:
+        return generator.randrange(256)
+    return min(255, int(short_value(generator) * 8) << generator.randint(0, 4) >> 3)
+
+
+def aligned_case(generator):
+    """Differences and scaled offsets with short significands, zero to eleven binades apart, so that the plane
+    adders align, cancel and lose single bits at every shift."""
+    magnitude = generator.randint(-12, 12)
+    base = []
+    exponents = []
+    origin = []
+    for _ in range(3):
+        scale = magnitude + generator.randint(-2, 2)
+        exponents.append(127 + scale)
+        position = generator.choice((-1, 1)) * short_value(generator) * 2.0 ** (scale + generator.randint(0, 12))
+        difference = generator.choice((-1, 1)) * short_value(generator) * 2.0 ** (scale + generator.randint(-4, 11))
+        base.append(position)
+        origin.append(position - difference)
+    children = []
+    for _ in range(4):
+        kind = generator.choice((INTERNAL, INTERNAL, INTERNAL, LEAF, EMPTY))
+        lower = []
+        upper = []
+        for _ in range(3):
+            low, high = sorted((short_offset(generator), short_offset(generator)))
+            lower.append(low)
+            upper.append(high)
+        children.append(Child(kind, 0, tuple(lower), tuple(upper)))
+    node = NodeWord(tuple(fp32(b) for b in base), tuple(exponents), tuple(children))
+    child = children[generator.randrange(4)]
+    target = [plane(node, axis, generator.uniform(child.lower[axis], child.upper[axis])) for axis in range(3)]
+    reach = 2.0 ** generator.randint(-6, 6)
+    direction = [(target[axis] - origin[axis]) * reach for axis in range(3)]
+    if generator.random() < 0.5:
+        # powers of two, whose inverses are exact, aimed roughly
+        direction = [math.copysign(2.0 ** round(math.log2(abs(d))), d) if d else d for d in direction]
+    direction = [fp32(d) for d in direction]
+    tmin = generator.choice((fp32(0.0), fp32(0.0), fp32(-INF), fp32(generator.uniform(0, 1) / reach)))
+    tmax = generator.choice((fp32(INF), fp32(INF), fp32(1e30), fp32(generator.uniform(1, 64) / reach)))
+    return BoxCase(node.pack(), tuple(fp32(o) for o in origin), tuple(direction), tmin, tmax)
+
+
 def review_case():
     """Base x = -2^20 with exponent 140; offset 128 puts a plane at x = 0, and the ray starts at x = -0.001."""
     children = (Child(LEAF, 0, (0, 0, 0), (1, 1, 1)), Child(LEAF, 1, (128, 0, 0), (128, 1, 1)),
@@ -191,6 +241,111 @@ def directed_cases():
         cases.append(BoxCase(wide.pack(), (fp32(-3e38), fp32(1.0), fp32(1.0)), tuple(fp32(d) for d in direction),
                              fp32(0.0), fp32(INF)))
     return cases
+
+
+# BOUNDARY VARIANTS
+# The t-max is set on the entry of a taken child or just below it, and the t-min on its exit or just above it,
+# so that a box test that moves either bound by one step changes the hit mask.
+
+def fp32_step(bits, up):
+    """Next FP32 number above or below, skipping subnormals, which count as zeros."""
+    if bits & 0x7FFFFFFF == 0:
+        return 0x00800000 if up else 0x80800000
+    if bool(bits >> 31) != up:
+        following = bits + 1
+    else:
+        following = bits - 1
+    if following & 0x7F800000 == 0:
+        return 0
+    return following
+
+
+def bf16_step(bits, up):
+    """Next bf16 number above or below, as FP32 bits."""
+    if bits & 0x7FFFFFFF == 0:
+        return 0x00800000 if up else 0x80800000
+    following = bits + 0x10000 if bool(bits >> 31) != up else bits - 0x10000
+    if following & 0x7F800000 == 0:
+        return 0
+    return following
+
+
+def boundary_cases(case, generator):
+    result = case.run()
+    taken = [c for c in range(4) if result.hits[c]]
+    if not taken:
+        return []
+    entry, exit_ = child_bounds(NodeWord.unpack(case.word), case.view())[generator.choice(taken)]
+    variants = []
+    if not math.isinf(entry):
+        bits = fp32_bits(entry) if entry != 0 else 0
+        for tmax in (bits, fp32_step(bits, False), bf16_step(bits, False)):
+            variants.append(replace(case, tmax=tmax))
+    if not math.isinf(exit_):
+        bits = fp32_bits(exit_) if exit_ != 0 else 0
+        for tmin in (bits, fp32_step(bits, True), bf16_step(bits, True)):
+            variants.append(replace(case, tmin=tmin))
+    return variants
+
+
+def mirrored(case):
+    """Children 0 and 1 copied into 3 and 2, so that each box is tested by both halves of the tester and the two
+    copies tie."""
+    node = NodeWord.unpack(case.word)
+    first, second = (Child(INTERNAL, child.index, child.lower, child.upper) for child in node.children[:2])
+    return replace(case, word=NodeWord(node.base_bits, node.exponents, (first, second, second, first)).pack())
+
+
+# NODE WALKS
+# Each box case becomes a ray of its own whose root is a private copy of the node. Every child that the box test
+# may take leads to a private node with empty children, or to a leaf of one degenerate triangle, so that the ray
+# requests the internal children that it hits, nearest first, and every request misses the node buffer.
+
+WALK_BASES = 1200
+WALK_CANCELLING = 300
+WALK_ALIGNED = 1600
+
+
+def walks_case():
+    generator = random.Random(11)
+    bases = directed_cases()
+    bases += [cancelling_case(generator) for _ in range(WALK_CANCELLING)]
+    bases += [random_case(generator) for _ in range(WALK_BASES)]
+    bases += [aligned_case(generator) for _ in range(WALK_ALIGNED)]
+    cases = []
+    for base in bases:
+        if generator.random() < 0.6:
+            base = mirrored(base)
+        variants = boundary_cases(base, generator)
+        if variants:
+            cases += [base, generator.choice(variants)]
+        elif generator.random() < 0.3:
+            cases.append(base)
+
+    empty = Child(EMPTY, 0, (0, 0, 0), (0, 0, 0))
+    empty_node = NodeWord((0, 0, 0), (127, 127, 127), (empty,) * 4).pack()
+    nodes = {}
+    rays = []
+    index = 0
+    for tag, case in enumerate(cases):
+        node = NodeWord.unpack(case.word)
+        root = index
+        index += 1
+        children = []
+        for c, child in enumerate(node.children):
+            if child.kind == INTERNAL or (child.kind == LEAF and generator.random() < 0.75):
+                nodes[index] = empty_node
+                children.append(Child(INTERNAL, index, child.lower, child.upper))
+                index += 1
+            elif child.kind == LEAF:
+                children.append(Child(LEAF, leaf_address(c, 1), child.lower, child.upper))
+            else:
+                children.append(child)
+        nodes[root] = NodeWord(node.base_bits, node.exponents, tuple(children)).pack()
+        rays.append(Ray(case.origin, case.direction, case.tmin, case.tmax, root, 0, tag))
+    corner = (0.0, 0.0, 0.0)
+    triangles = [Triangle(corner, corner, corner, 0x2000 + k, True) for k in range(4)]
+    return Case("boxes", Scene(nodes, triangles), rays, 2, walks=True)
 
 
 # VECTOR FILES

@@ -99,7 +99,7 @@ module rtu_tb;
   // A failing design must fail fast, since gate-level and mutant runs repeat every run.
   localparam longint STALL_LIMIT = 4000;
   localparam int ERROR_LIMIT = 30;
-  localparam longint CYCLE_LIMIT = 60000;
+  localparam longint CYCLE_LIMIT = 100000;
   string test = "workload";
   int seed = 1;
 
@@ -178,6 +178,16 @@ module rtu_tb;
       finish_run();
     end
     index_case();
+    if (file_exists({folder, "walks.hex"})) begin
+      $readmemh({folder, "walks.hex"}, walk_mem);
+      if (int'(walk_mem[0]) != ray_count + 1 || int'(walk_mem[ray_count]) >= MEM_WORDS) begin
+        fail($sformatf("case %s: walks.hex starts at word %0d and ends at %0d, not right for %0d rays", name,
+                       walk_mem[0], walk_mem[ray_count], ray_count));
+        finish_run();
+      end
+      index_walks();
+      walk_on = 1;
+    end
     cross_check_expect(name);
     $display("case %s: %0d rays, %0d node words, %0d triangles, depth %0d", name, ray_count, node_count, tri_count,
              bvh_depth);
@@ -1011,6 +1021,19 @@ module rtu_tb;
     queue_config(BASE_B, 2'd0, 2'd0, 0);
     queue_copies(32'h4000_0000, TILES * SLOTS);
     wait_drained();
+
+    // Box cases, each walked by a ray of its own over private nodes behind a change of base, with fills out
+    // of order and results held now and then. Each ray's node requests must follow its walk.
+    load_case("boxes");
+    queue_config(BASE_A, 2'd0, 2'd0, 0);
+    out_ready_mode = 1;
+    out_ready_pct = 80;
+    l1_mode = 1;
+    l1_latency_min = 2;
+    l1_latency_max = 16;
+    queue_case_rays(0, ray_count, 32'h6000_0000, 0);
+    wait_drained();
+    finish_walks();
   endtask
 
   // NODE-BUFFER CONFLICTS

@@ -74,6 +74,8 @@ module rtu_tb_l1
     if (forbidden_node.exists(index))
       fail($sformatf("node %0d requested (tag %h), although it lies beyond the t-max that the ray's hit returned",
                      index, l1_req_tag));
+    if (walk_on)
+      check_walk_request(index, l1_req_tag);
     if (node_owner.exists(index) && rays[node_owner[index]].child_request_cycle < 0)
       rays[node_owner[index]].child_request_cycle = cycle;
     if (root_check_armed && root_check_ray >= 0 && int'(rays[root_check_ray].f.root) == index)

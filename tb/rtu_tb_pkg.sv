@@ -30,6 +30,11 @@ package rtu_tb_pkg;
   string case_root = "tests/cases/";  // +cases=FOLDER/ reads the case files from elsewhere
   logic [31:0] leaf_mem [0:MEM_WORDS-1];  // leaves.hex: offset per ray, then sorted leaf lists
   bit node_known [0:MEM_WORDS-1];  // a root or an internal child of some node
+  logic [31:0] walk_mem [0:MEM_WORDS-1];  // walks.hex: offset per ray, then the node indices in request order
+  bit walk_on = 0;
+  int walk_owner [int];         // node index to case ray
+  int walk_seen [int];          // case ray to node requests so far
+  int walk_checks = 0;
   bit leaf_known [logic [29:0]];
   int prim_first [logic [31:0]];
   bit prim_shared [logic [31:0]];
@@ -575,8 +580,12 @@ package rtu_tb_pkg;
       ray_mem[i] = '0;
       expect_mem[i] = '0;
       leaf_mem[i] = '0;
+      walk_mem[i] = '0;
       node_known[i] = 0;
     end
+    walk_on = 0;
+    walk_owner.delete();
+    walk_seen.delete();
     leaf_known.delete();
     prim_first.delete();
     prim_shared.delete();
@@ -604,6 +613,72 @@ package rtu_tb_pkg;
       else
         prim_first[tri_mem[i][319:288]] = i;
     end
+  endfunction
+
+  // NODE WALKS
+  // In a case with walks.hex every node belongs to one ray, and each request misses a cold node buffer, so the
+  // L1 sees each ray's node requests in the order of its walk. The order follows from the box test's hit mask
+  // and its sort by entry distance, which the final results do not show.
+  function automatic void index_walks();
+    int waiting [$];
+    int index;
+    logic [31:0] child;
+    walk_owner.delete();
+    walk_seen.delete();
+    for (int r = 0; r < ray_count; r++) begin
+      waiting.push_back(int'(ray_mem[r][255:232]));
+      while (waiting.size() > 0) begin
+        index = waiting.pop_front() % MEM_WORDS;
+        if (walk_owner.exists(index)) begin
+          if (walk_owner[index] != r)
+            fail($sformatf("walks: node %0d lies under the roots of case rays %0d and %0d", index,
+                           walk_owner[index], r));
+          continue;
+        end
+        walk_owner[index] = r;
+        for (int c = 0; c < 4; c++) begin
+          child = node_mem[index][320 + 32 * c +: 32];
+          if (child[31:30] == CHILD_INTERNAL)
+            waiting.push_back(int'(child[23:0]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_walk_request(int index, logic [31:0] tag);
+    int r;
+    int position;
+    int first;
+    if (!walk_owner.exists(index)) begin
+      fail($sformatf("node request for node %0d (tag %h), which lies under no ray's root", index, tag));
+      return;
+    end
+    r = walk_owner[index];
+    position = walk_seen.exists(r) ? walk_seen[r] : 0;
+    first = int'(walk_mem[r]);
+    walk_seen[r] = position + 1;
+    walk_checks++;
+    if (first + position >= int'(walk_mem[r + 1]))
+      fail($sformatf("case ray %0d requested node %0d (tag %h) after the %0d nodes of its walk", r, index, tag,
+                     position));
+    else if (int'(walk_mem[first + position]) != index)
+      fail($sformatf("case ray %0d requested node %0d (tag %h) as node %0d of its walk, where the box test gives %0d",
+                     r, index, tag, position, walk_mem[first + position]));
+  endfunction
+
+  function automatic void finish_walks();
+    int seen;
+    int complete;
+    complete = 0;
+    for (int r = 0; r < ray_count; r++) begin
+      seen = walk_seen.exists(r) ? walk_seen[r] : 0;
+      if (seen < int'(walk_mem[r + 1]) - int'(walk_mem[r]))
+        fail($sformatf("case ray %0d requested %0d of the %0d nodes of its walk", r, seen,
+                       int'(walk_mem[r + 1]) - int'(walk_mem[r])));
+      else
+        complete++;
+    end
+    $display("walks: %0d node requests in walk order, %0d of %0d walks complete", walk_checks, complete, ray_count);
   endfunction
 
   // The bench's brute force and the reference model must agree on every ray whose model walk was

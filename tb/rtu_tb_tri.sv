@@ -125,6 +125,13 @@ module rtu_tb_tri
       fail($sformatf("leaf request %h with no ray in flight before this cycle", data));
 
     entry.ray = match_ray(data);
+
+    // A leaf that left the tile after the opaque hit that ended its ray's walk carries that hit's distance as its
+    // t-max, which no earlier leaf can, since an accepted hit lowers the t-max.
+    if (entry.ray >= 0 && rays[entry.ray].record_ended && data[255:224] == rays[entry.ray].record_tmax &&
+        rays[entry.ray].record_tmax != rays[entry.ray].f.tmax)
+      fail($sformatf("leaf request %h of %s carries the t-max %h of the any-hit that ended its walk", data,
+                     ray_text(entry.ray), data[255:224]));
     answer = leaf_test(data[285:256], data[95:0], data[191:96], data[223:192], data[255:224], data[303:296],
                        data[305:304]);
     entry.answer = '0;

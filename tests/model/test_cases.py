@@ -4,13 +4,17 @@ from pathlib import Path
 if __name__ == "__main__":
     sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model.casefiles import expect_fields, expect_word, read_case
+from dataclasses import replace
+
+import model.traversal as traversal
+from model.casefiles import expect_fields, expect_word, read_case, read_walks
 from model.numbers import fp32_from_bits
 from model.traversal import effective_any_hit, trace_merged
 from model.triangle import brute_force
 
 CASE_NAMES = ("workload", "random", "edges", "deep", "conflict", "anyhit")
 DIRECTED_NAMES = ("limits", "spill")  # not harvested for the box vectors
+WALK_NAMES = ("boxes",)  # box cases on private nodes, with walks.hex
 
 
 def check_ray(scene, ray, result):
@@ -53,9 +57,45 @@ def check_case(name):
 
 def test_cases_match_brute_force():
     faults = []
-    for name in CASE_NAMES + DIRECTED_NAMES:
+    for name in CASE_NAMES + DIRECTED_NAMES + WALK_NAMES:
         faults += check_case(name)
     assert not faults, "\n".join(faults[:20])
+
+
+def walk_faults(name):
+    case, _ = read_case(name)
+    stored = read_walks(name, len(case.rays))
+    faults = []
+    for number, ray in enumerate(case.rays):
+        walk = []
+        trace_merged(case.scene, ray, walk_log=walk)
+        if walk != stored[number]:
+            faults.append(f"{name} ray {number}: walks.hex gives {stored[number]}, the model {walk}")
+    return faults
+
+
+def test_walk_files_match_model():
+    faults = []
+    for name in WALK_NAMES:
+        faults += walk_faults(name)
+    assert not faults, "\n".join(faults[:20])
+
+
+def test_walk_check_catches_wrong_order():
+    original = traversal.node_test
+
+    # equal distances sorted to the higher child index
+    def higher_first(node, view, tmin, tmax):
+        result = original(node, view, tmin, tmax)
+        taken = sorted((c for c in range(4) if result.hits[c]), key=lambda c: (result.dists[c], -c))
+        return replace(result, order=tuple(taken + [c for c in range(4) if not result.hits[c]]))
+
+    traversal.node_test = higher_first
+    try:
+        faults = walk_faults("boxes")
+    finally:
+        traversal.node_test = original
+    assert faults
 
 
 def test_check_catches_wrong_results():

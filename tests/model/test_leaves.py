@@ -8,7 +8,7 @@ if __name__ == "__main__":
 import model.traversal as traversal
 from model.casefiles import read_case, read_leaves
 from model.traversal import reachable_leaves, trace_merged
-from test_cases import CASE_NAMES, DIRECTED_NAMES
+from test_cases import CASE_NAMES, DIRECTED_NAMES, WALK_NAMES
 
 
 def leaf_faults(name, number, sent, allowed, hit):
@@ -22,7 +22,7 @@ def leaf_faults(name, number, sent, allowed, hit):
 
 def test_leaf_files_match_model():
     faults = []
-    for name in CASE_NAMES + DIRECTED_NAMES:
+    for name in CASE_NAMES + DIRECTED_NAMES + WALK_NAMES:
         case, _ = read_case(name)
         stored = read_leaves(name, len(case.rays))
         for number, ray in enumerate(case.rays):
