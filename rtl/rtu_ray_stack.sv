@@ -38,6 +38,16 @@ module rtu_ray_stack
   output logic [SLOTS-1:0]                empty
 );
 
+  // Set by the first reset and read by the assertions alone. The tile's reset comes from a register at the top,
+  // which holds any value until the top's reset has reached it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Entry 0 is the top of each stack.
   logic [SLOTS-1:0][STACK_DEPTH-1:0]                valid;
   logic [SLOTS-1:0][STACK_DEPTH-1:0][NODE_BITS-1:0] node;
@@ -118,7 +128,7 @@ module rtu_ray_stack
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && cull_select != '0) begin
+    if (reset_seen && rst_n && cull_select != '0) begin
       cull_ahead: assert (((cull_beyond ^ beyond) & cull_valid) == '0);
     end
   end

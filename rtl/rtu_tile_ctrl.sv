@@ -91,6 +91,16 @@ module rtu_tile_ctrl
   output logic                            busy
 );
 
+  // Set by the first reset and read by the assertions alone. The tile's reset comes from a register at the top,
+  // which holds any value until the top's reset has reached it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int REQ_CREDIT_BITS = $clog2(REQ_CREDITS + 1);
 
   function automatic logic [SLOTS-1:0] decode(input logic [SLOT_BITS-1:0] slot);
@@ -322,7 +332,7 @@ module rtu_tile_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && sorted_valid) begin
+    if (reset_seen && rst_n && sorted_valid) begin
       sorted_slot_ahead: assert (sorted_slot == push_slot);
     end
   end
@@ -434,7 +444,7 @@ module rtu_tile_ctrl
   assign build_update = build_select & {SLOTS{build_valid}};
 
   always_ff @(posedge clk) begin
-    if (rst_n && shadow_valid[TESTER_LATENCY-2] && build_valid) begin
+    if (reset_seen && rst_n && shadow_valid[TESTER_LATENCY-2] && build_valid) begin
       spill_count_settled: assert (build_slot != ahead_slot);
     end
   end

@@ -11,8 +11,20 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # SYNTHESIS BUFFERS
 remove_buffers
 
+# PIN BAND
+# The 612 node and command inputs pull their registers and buffers into the band under the north edge, where the
+# first route left over half of its violations (tile_route_2). A partial blockage holds the band's cell density to
+# 60%. At global placement it took the cells there from 60% to 45% of the area (x 0 to 80 um, y 100 um to the
+# edge), and the uniform density elsewhere from 0.73 to 0.77.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set band [odb::dbBlockage_create $block [$die xMin] [expr {[$die yMax] - [ord::microns_to_dbu 17.0]}] [$die xMax] [$die yMax]]
+$band setMaxDensity 60
+
 # GLOBAL PLACEMENT
+# The band's blockage serves the global placer alone, so it is removed before any legalisation.
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $band
 
 # SCAN CHAINS
 # Four chains, each over a quarter of the flops by x, leaving and ending at the north edge.

@@ -22,8 +22,10 @@ estimate_parasitics -global_routing
 report_stage 5_1_route_global.before_repair
 
 # TIMING REPAIR
+# Setup is repaired to 20 ps in hand. The first route lost another 19 ps to detours from the global route's estimate
+# (-10.1 ps here, -29.4 ps at sign-off, tile_route_2 and tile_signoff_1).
 repair_design -verbose
-repair_timing -setup -verbose -repair_tns 100
+repair_timing -setup -verbose -repair_tns 100 -setup_margin 20
 repair_timing -hold -verbose -hold_margin 8
 limit_slvt 0.24 50
 
