@@ -257,7 +257,7 @@ with an exact-arithmetic generator of their own. The tile and the top have smoke
 
 The top-level bench in ``tb/`` was written from this specification and the interface document. It drives the scheduler,
 L1 and triangle links with models of its own, checks every result against brute force (merged over continuations), and
-has the runs below.
+has the runs below. The sign-off configurations of both levels run all of them.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +278,12 @@ has the runs below.
    * - ``deep``
      - spills, refills and continuations under result and credit backpressure (R2, R4, R7, R10, S2, S3)
    * - ``anyhit``
-     - any-hit termination with node, leaf and refill requests outstanding (R7)
+     - any-hit termination with node, leaf and refill requests outstanding (R7), and no leaf sent with the t-max of
+       the hit that ended its ray
    * - ``edges``
-     - numeric edge cases (R3, S1)
+     - numeric edge cases (R3, S1), a refine to just beyond a closest hit held deep in a full stack, and 3,506 box
+       cases walked one ray each on private nodes (``tests/cases/boxes``), whose node requests at the L1 port must
+       follow the model's walk order, so that a false hit, a lost hit or a changed child order fails
    * - ``conflict``
      - two rays on one node-buffer entry, fills back to back and out of order (R1)
    * - ``results_backpressure``
