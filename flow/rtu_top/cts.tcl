@@ -23,382 +23,379 @@ proc pin_center {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc is_register {master} {
+    return [regexp {^(SDF|DFF|DLL|DHL)} $master]
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers that feed
 # them. Their clock pins are taken off here and joined to the register tree once it is built.
 set sram_pins {}
-set sram_nets {}
 foreach inst [$block getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
         set pin [$inst findITerm clk]
         lappend sram_pins $pin
-        lappend sram_nets [$pin getNet]
         $pin disconnect
     }
 }
 
-# TRUNK
-# The clock port feeds the twelve tile clock gates in the spine on one branch, and the top's registers on four
-# more, one for each quarter of them from west to east. With one tree over the whole die, the tree builder fed a
-# cluster at the west end from a branch point 450 um away. Each branch gets a tree of its own, and the earlier
-# branches are delayed further below until the tiles' registers and those of each quarter are clocked together
-# on average.
+# TILE CLOCK GATES AND LOCKUP LATCHES
+# The lockup latches where the chains leave the tiles hold data for the tiles' registers, which the tree clocks with
+# the top's. They move from the tile gates' outputs, which run a tile's insertion delay ahead, to the register tree.
 set clock_net [[$block findBTerm clk] getNet]
-set branch_pins [dict create clock_tiles {}]
-set register_pins {}
+set tile_gates {}
 foreach iterm [$clock_net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match ICGx4* $master]} {
-        dict lappend branch_pins clock_tiles $iterm
-    } else {
-        lappend register_pins [list [lindex [pin_center $iterm] 0] $iterm]
+    if {[string match ICGx4* [[[$iterm getInst] getMaster] getName]]} {
+        lappend tile_gates [$iterm getInst]
     }
 }
-set register_pins [lsort -real -index 0 $register_pins]
-set quarter [expr {([llength $register_pins] + 3) / 4}]
-for {set region 0} {$region < 4} {incr region} {
-    dict set branch_pins clock_registers_$region \
-        [lmap entry [lrange $register_pins [expr {$region * $quarter}] [expr {($region + 1) * $quarter - 1}]] {lindex $entry 1}]
+if {[llength $tile_gates] != 12} {
+    utl::error FLW 30 "expected 12 tile clock gates on the clock net, found [llength $tile_gates]"
 }
-dict for {branch pins} $branch_pins {
-    puts "trunk: $branch has [llength $pins] clock pins"
-}
-if {[llength [dict get $branch_pins clock_tiles]] != 12} {
-    utl::error FLW 30 "expected 12 tile clock gates on the clock net"
-}
-
-set clock_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set x [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
-set y [expr {[ord::dbu_to_microns [$core yMax]] - 3.0}]
-set roots [dict create]
-dict for {branch pins} $branch_pins {
-    set net [odb::dbNet_create $block $branch]
-    $net setSigType CLOCK
-    set root [place_new ${branch}_root BUFx12f_ASAP7_75t_L $x $y]
-    [$root findITerm A] connect $clock_net
-    [$root findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $net
+set lockups 0
+foreach gate $tile_gates {
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink isOutputSignal] || ![is_register [[[$sink getInst] getMaster] getName]]} continue
+        $sink disconnect
+        $sink connect $clock_net
+        incr lockups
     }
-    dict set roots $branch $root
-    set x [expr {$x - 2.0}]
+}
+puts "tree: $lockups lockup latches moved to the register tree"
+
+# TOP CLOCK GATES
+# Synthesis gives each register enable one clock gate, with up to a few hundred registers behind it, and the depth
+# of a tree behind each gate would differ with its size. Each gate is cloned instead, one clone for every cluster of
+# at most 16 of its registers within 30 um (x and y spans added), and the clones join the tree as its sinks. Every
+# gated register then sits exactly one gate behind a balanced leaf. Clusters of 24 spread over 80 um or more were
+# clocked 60 ps after the mean.
+proc clusters {pins limit span_limit} {
+    set points [lmap pin $pins {list {*}[pin_center $pin] $pin}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x_span [expr {[llength $xs] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] : 0}]
+    set y_span [expr {[llength $ys] ? [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
+    if {[llength $pins] <= 1 || ([llength $pins] <= $limit && $x_span + $y_span <= $span_limit)} {
+        return [list $pins]
+    }
+    set sorted [lsort -real -index [expr {$x_span >= $y_span ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}] $limit $span_limit] \
+        [clusters [lmap point [lrange $sorted $half end] {lindex $point 2}] $limit $span_limit]]
 }
 
-# GATED NETS
-# Every gated net of the top's own clock gates gets its tree. The tile gates each drive one tile pin in the spine
-# beside them, so their nets are left as they are. The gated nets are renamed, because the tree builder splits its
-# net list on spaces and finds no name that holds a bus index.
-set tree_nets [dict keys $branch_pins]
-set gate_index 0
+proc gate_master {loads} {
+    return [expr {$loads <= 8 ? "ICGx1_ASAP7_75t_R" : "ICGx2_ASAP7_75t_R"}]
+}
+
+set top_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICGx1* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            $gated rename clock_gated_$gate_index
-            lappend tree_nets clock_gated_$gate_index
-            incr gate_index
-        }
+        lappend top_gates $inst
     }
 }
-puts "trunk: trees on [llength $tree_nets] nets"
+set clones 0
+set gated_registers 0
+foreach gate $top_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set pins {}
+    if {$gated ne "NULL"} {
+        foreach sink [$gated getITerms] {
+            if {[$sink isOutputSignal]} continue
+            if {![is_register [[[$sink getInst] getMaster] getName]]} {
+                utl::error FLW 36 "the clock gate [$gate getName] drives [[$sink getInst] getName], which is no register"
+            }
+            lappend pins $sink
+        }
+    }
+    set enable [[$gate findITerm ENA] getNet]
+    set test_enable [[$gate findITerm SE] getNet]
+    foreach cluster [clusters $pins 16 30.0] {
+        set xs [lmap pin $cluster {lindex [pin_center $pin] 0}]
+        set ys [lmap pin $cluster {lindex [pin_center $pin] 1}]
+        set clone [place_new clock_gate_$clones [gate_master [llength $cluster]] \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        foreach pin_name {ENA SE} net [list $enable $test_enable] {
+            if {$net ne "NULL"} {
+                [$clone findITerm $pin_name] connect $net
+            }
+        }
+        [$clone findITerm CLK] connect $clock_net
+        set net [new_clock_net clock_gated_$clones]
+        [$clone findITerm GCLK] connect $net
+        foreach pin $cluster {
+            $pin disconnect
+            $pin connect $net
+        }
+        incr clones
+        incr gated_registers [llength $cluster]
+    }
+    odb::dbInst_destroy $gate
+    if {$gated ne "NULL"} {
+        odb::dbNet_destroy $gated
+    }
+}
+puts "tree: $gated_registers registers behind [llength $top_gates] clock gates, now behind $clones clones"
+
+# TRUNK
+# An H-tree along the middle of the spine, from the middle of the die to eight taps at equal spacing. Every tap sees
+# the same buffers and the same lengths of wire, so the taps are clocked together at every corner. Each arm is
+# repeated about every 80 um, which keeps wire delay, the same at both corners, a small part of each stage.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set south_top 0
+set north_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rtu_tile"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set south_top [expr {max($south_top, [ord::dbu_to_microns [$box yMax]])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    }
+}
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+set trunk_master BUFx12f_ASAP7_75t_L
+
+# A trunk buffer that would land on a macro is moved along the spine to the nearest free place beside it.
+proc free_x {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x_min [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]
+        set x_max [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]
+        if {$x > $x_min && $x < $x_max && $y > [ord::dbu_to_microns [$box yMin]] && $y < [ord::dbu_to_microns [$box yMax]]} {
+            return [free_x [expr {$x - $x_min < $x_max - $x ? $x_min - 0.5 : $x_max + 0.5}] $y]
+        }
+    }
+    return $x
+}
+
+# One arm: count buffers spread evenly from x0 to x1, fed from net. Returns the last buffer's output net.
+proc trunk_arm {net name x0 x1 count} {
+    global spine_y trunk_master
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [free_x [expr {$x0 + ($x1 - $x0) * $index / $count}] $spine_y]
+        set buffer [place_new ${name}_$index $trunk_master $x $spine_y]
+        [$buffer findITerm A] connect $net
+        set net [new_clock_net ${name}_net_$index]
+        [$buffer findITerm Y] connect $net
+    }
+    return $net
+}
+
+# The wire from the clock pin on the north edge runs down the east end, clear of the SRAMs, to the spine and along
+# it to the middle, repeated like the arms.
+set center [expr {$die_width / 2}]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
+set east_x [expr {$die_width - 52.0}]
+set path [list [list $port_x [expr {$port_y - 2.0}]] [list $east_x [expr {$port_y - 2.0}]] [list $east_x $spine_y] \
+    [list $center $spine_y]]
+set length 0.0
+foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+set count [expr {int(ceil($length / 80.0))}]
+set feed $clock_net
+for {set index 1} {$index < $count} {incr index} {
+    set remaining [expr {$length * $index / $count}]
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$remaining <= $leg} break
+        set remaining [expr {$remaining - $leg}]
+    }
+    set fraction [expr {$remaining / $leg}]
+    set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]
+    set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
+    set buffer [place_new clock_feed_$index $trunk_master [free_x $x $y] $y]
+    [$buffer findITerm A] connect $feed
+    set feed [new_clock_net clock_feed_net_$index]
+    [$buffer findITerm Y] connect $feed
+}
+set root [place_new clock_trunk_root $trunk_master $center $spine_y]
+[$root findITerm A] connect $feed
+set level_nets [list [new_clock_net clock_trunk_net]]
+[$root findITerm Y] connect [lindex $level_nets 0]
+set level_xs [list $center]
+set half [expr {$die_width / 4}]
+foreach level {1 2 3} repeaters {3 2 1} {
+    set nets {}
+    set xs {}
+    foreach net $level_nets x $level_xs {
+        foreach side {-1 1} {
+            set x1 [expr {$x + $side * $half}]
+            lappend nets [trunk_arm $net clock_trunk_[llength $nets]_$level $x $x1 $repeaters]
+            lappend xs $x1
+        }
+    }
+    set level_nets $nets
+    set level_xs $xs
+    set half [expr {$half / 2}]
+}
+set tap_nets $level_nets
+set tap_xs $level_xs
+puts "trunk: taps at [join [lmap x $tap_xs {format %.1f $x}] {, }] um, y $spine_y um"
+
+proc nearest_tap {x} {
+    global tap_xs
+    set best 0
+    for {set index 1} {$index < [llength $tap_xs]} {incr index} {
+        if {abs([lindex $tap_xs $index] - $x) < abs([lindex $tap_xs $best] - $x)} {
+            set best $index
+        }
+    }
+    return $best
+}
+
+# Each tile gate hangs on the tap nearest its tile's clock pin, so its wire is at most half a tap spacing.
+foreach gate $tile_gates {
+    set pin [$gate findITerm CLK]
+    set tap [nearest_tap [lindex [pin_center $pin] 0]]
+    $pin disconnect
+    $pin connect [lindex $tap_nets $tap]
+}
+
+# TAP TREES
+# The registers between two midpoints of the taps form each tap's tree, behind a root buffer at the tap. Delay is
+# added ahead of that root below, to meet the tiles' registers.
+set tap_roots {}
+set register_tap [dict create]
+foreach net $tap_nets x $tap_xs index [lsearch -all $tap_nets *] {
+    set tap_root [place_new clock_tap_${index}_root $trunk_master $x [expr {$spine_y - 1.0}]]
+    [$tap_root findITerm A] connect $net
+    set tree_net [new_clock_net clock_tap_$index]
+    [$tap_root findITerm Y] connect $tree_net
+    lappend tap_roots $tap_root
+}
+foreach sink [$clock_net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    set inst [$sink getInst]
+    if {![is_register [[$inst getMaster] getName]] && ![string match clock_gate_* [$inst getName]]} continue
+    set tap [nearest_tap [lindex [pin_center $sink] 0]]
+    $sink disconnect
+    $sink connect [[[lindex $tap_roots $tap] findITerm Y] getNet]
+    dict set register_tap [$inst getName] $tap
+}
+if {[llength [$clock_net getITerms]] != 1} {
+    utl::error FLW 37 "the clock port still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
+}
+foreach root $tap_roots {
+    set net [[$root findITerm Y] getNet]
+    puts "trunk: [$net getName] has [expr {[llength [$net getITerms]] - 1}] sinks"
+}
 
 # CLOCK TREE
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
-    -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap root $tap_roots {[[$root findITerm Y] getNet] getName}] \
+    -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# CLONED CLOCK GATES
-# The tree builder splits a large gated net by cloning its clock gate, and can leave the clone's clock pin open.
-# Such a clone is joined to its original's clock net.
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} continue
-    set clock_pin [$inst findITerm CLK]
-    set original_net [[[$block findInst $original] findITerm CLK] getNet]
-    set net [$clock_pin getNet]
-    puts "clone: [$inst getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}], original on [$original_net getName]"
-    if {$net eq "NULL"} {
-        $clock_pin connect $original_net
-    }
+# UNGATED REGISTERS
+# A register without a gate gets a buffer at its leaf, so that it too sits one stage behind the leaf.
+set groups [dict create]
+foreach name [dict keys $register_tap] {
+    if {[string match clock_gate_* $name]} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
 }
-
-# The tree builder moves each root next to its tree's first buffer, which leaves a long wire from the clock pin.
-# That wire is buffered with the strongest LVT buffers alone, since the small ones give 100 ps a stage there.
-set weak_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx5_* */BUFx6f_* */*_SL */*_R}]
-set_dont_use $weak_buffers
-estimate_parasitics -placement
-repair_clock_nets
-unset_dont_use $weak_buffers
-set_dont_use $dont_use_cells
-estimate_parasitics -placement
-
-# SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside the nearest leaf buffer of its tree, fed from the same net, so
-# that it is clocked with the registers of that leaf and adds only a short stub to the net above. The tree of the
-# clock port's net is the register branch.
-proc leaf_drivers {tree} {
-    set drivers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || ![regexp "_${tree}(_\[0-9\]+)?(_regs)?\$" [$net getName]]} continue
-        foreach sink [$net getITerms] {
-            set sink_master [[[$sink getInst] getMaster] getName]
-            if {[string match DFF* $sink_master] || [string match SDF* $sink_master]} {
-                lappend drivers $inst
-                break
-            }
-        }
+set free_buffers 0
+dict for {leaf_name pins} $groups {
+    set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_center $pin] 1}]
+    set buffer [place_new clock_free_$free_buffers BUFx4_ASAP7_75t_R \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set net [new_clock_net clock_free_net_$free_buffers]
+    [$buffer findITerm A] connect [$block findNet $leaf_name]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
     }
-    return $drivers
+    incr free_buffers
 }
-
-foreach pin $sram_pins net $sram_nets {
-    set tree [expr {$net eq $clock_net ? "clock_registers" : [$net getName]}]
-    lassign [pin_center $pin] pin_x pin_y
-    set best ""
-    set best_distance 1e30
-    foreach driver [leaf_drivers $tree] {
-        lassign [pin_center [$driver findITerm Y]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 32 "no leaf of the tree $tree for [[$pin getInst] getName]"
-    }
-    lassign [pin_center [$best findITerm A]] x y
-    set sram_buffer [place_new clkbuf_sram_[lsearch $sram_pins $pin] BUFx12f_ASAP7_75t_L $x $y]
-    set sram_net [odb::dbNet_create $block clknet_sram_[lsearch $sram_pins $pin]]
-    $sram_net setSigType CLOCK
-    [$sram_buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$sram_buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    puts [format "sram clock: %s beside %s, %.1f um" [[$pin getInst] getName] [$best getName] $best_distance]
-}
-estimate_parasitics -placement
-
-# TOP CLOCK GATES ON THE REGISTER TREE
-# The tree builder gives the clock gates a shallow tree of their own, about 400 ps ahead of the registers, which
-# takes that time from every enable path. Each gate is joined instead to the net that feeds the nearest leaf
-# buffer of the register tree, so that it is clocked one leaf buffer ahead of the registers beside it, and the
-# registers behind it follow those by the gate and its tree less that buffer.
-set register_leaves [leaf_drivers clock_registers]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICGx1* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm CLK]
-    lassign [pin_center $pin] pin_x pin_y
-    set best ""
-    set best_distance 1e30
-    foreach driver $register_leaves {
-        lassign [pin_center [$driver findITerm A]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    $pin disconnect
-    $pin connect [[$best findITerm A] getNet]
-    incr moved
-}
-puts "gates: $moved clock gates joined to the register tree"
-
-# The gates' own tree is left without sinks and is removed with its dummy loads.
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-        set output [$inst findITerm Y]
-        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-        set loads 0
-        if {$net ne "NULL"} {
-            foreach sink [$net getITerms] {
-                if {$sink ne $output && ![string match clkload* [[$sink getInst] getName]]} {
-                    incr loads
-                }
-            }
-        }
-        if {$output ne "NULL" && !$loads} {
-            if {$net ne "NULL"} {
-                foreach sink [$net getITerms] {
-                    if {$sink ne $output} {
-                        odb::dbInst_destroy [$sink getInst]
-                    }
-                }
-            }
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            set removed 1
-        }
-    }
-}
+puts "tree: $free_buffers buffers for ungated registers at the leaves"
 estimate_parasitics -placement
 
 # TILE INSERTION DELAY
-# The tile's slow view states the delay from its clock pin to its registers.
-set view [open $build_dir/../rtu_tile/rtu_tile_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> \
-        tile_insertion]} {
-    utl::error FLW 31 "the tile's slow view has no max_clock_tree_path"
-}
-puts [format "trunk: tile insertion delay %.1f ps" $tile_insertion]
-
-# Registers that the clock does not reach have no arrival. They are listed and stop the stage.
-proc mean_arrival {pins} {
-    set sum 0.0
-    set unclocked {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            lappend unclocked [get_full_name $pin]
-            continue
-        }
-        set sum [expr {$sum + $arrival}]
+# Each timing view of the tile states the delay from its clock pin to its registers.
+proc tile_insertion {corner} {
+    global build_dir
+    set view [open $build_dir/../rtu_tile/rtu_tile_$corner.lib]
+    set text [read $view]
+    close $view
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> \
+            delay]} {
+        utl::error FLW 31 "the tile's $corner view has no max_clock_tree_path"
     }
-    if {[llength $unclocked]} {
-        utl::error FLW 33 "[llength $unclocked] register clock pins have no clock arrival: [lrange $unclocked 0 9]"
-    }
-    return [expr {$sum / [llength $pins]}]
+    return $delay
 }
+set insertion [dict create slow [tile_insertion slow] fast [tile_insertion fast]]
+puts [format "trunk: tile insertion delay %.1f ps slow, %.1f ps fast" [dict get $insertion slow] [dict get $insertion fast]]
 
-# Each register's branch is found by walking up its tree to a branch root. A register is gated when a clock gate
-# stands on the way.
-proc branch_of {inst} {
-    set gated 0
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set driver_inst [$driver getInst]
-        if {[regexp {^(clock_.*)_root$} [$driver_inst getName] -> branch]} {
-            return [list $branch $gated]
+# Mean clock arrival in ps at each corner, of each tap's registers and of the tiles' registers.
+proc tap_arrivals {} {
+    global register_tap tile_gates insertion
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set sums [dict create]
+    set counts [dict create]
+    dict for {pin corners} $latencies {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [$inst getName]
+        if {![dict exists $register_tap $name]} {
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set name [[$driver getInst] getName]
         }
-        set master [[$driver_inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set gated 1
-            set net [[$driver_inst findITerm CLK] getNet]
-        } elseif {[string match BUF* $master]} {
-            set net [[$driver_inst findITerm A] getNet]
-        } else {
-            break
+        if {![dict exists $register_tap $name]} continue
+        set tap [dict get $register_tap $name]
+        dict for {corner seconds} $corners {
+            dict set sums $tap $corner [expr {[dict exists $sums $tap $corner] ? [dict get $sums $tap $corner] : 0.0} + $seconds * 1e12]
+            dict set counts $tap $corner [expr {[dict exists $counts $tap $corner] ? [dict get $counts $tap $corner] : 0} + 1]
         }
     }
-    utl::error FLW 34 "no branch root above [$inst getName]"
-}
-
-set branch_registers [dict create]
-set gated_registers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "rtu_tile"} {
-        dict lappend branch_registers clock_tiles [get_pins [$inst getName]/clk]
-    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-        lassign [branch_of $inst] branch gated
-        dict lappend branch_registers $branch [get_pins [$inst getName]/CLK]
-        if {$gated} {
-            lappend gated_registers [get_pins [$inst getName]/CLK]
+    set means [dict create]
+    dict for {tap corners} $sums {
+        dict for {corner sum} $corners {
+            dict set means $tap $corner [expr {$sum / [dict get $counts $tap $corner]}]
         }
     }
-}
-
-# CLOCK GATE DEPTH
-# Gates differ in the depth of the tree behind them, so hanging every gate one leaf buffer ahead of the registers
-# left gated registers 370 ps apart. Each gate is moved to the net of its quarter's tree, within 80 um, whose
-# driver's arrival best matches the mean arrival of the quarter's free registers less the delay through the gate
-# and its tree.
-proc tree_registers {net} {
-    set found {}
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
-        set inst [$sink getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            lappend found [get_pins [$inst getName]/CLK]
-        } elseif {[string match BUF* $master]} {
-            lappend found {*}[tree_registers [[$inst findITerm Y] getNet]]
+    foreach gate $tile_gates {
+        set tile_pin [lindex [[[$gate findITerm GCLK] getNet] getITerms] 0]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set tile_pin $iterm
+            }
+        }
+        set pin [get_pins [[$tile_pin getInst] getName]/clk]
+        dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+            dict lappend tile_arrivals $corner [expr {$seconds * 1e12 + [dict get $insertion $corner]}]
         }
     }
-    return $found
+    dict for {corner values} $tile_arrivals {
+        dict set means tiles $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
 }
 
-set free_arrivals [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] && ![string match DFF* $master]} continue
-    lassign [branch_of $inst] branch gated
-    if {!$gated} {
-        dict lappend free_arrivals $branch [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
-}
-set tree_drivers [dict create]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match clock_registers_*_root [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![regexp {_?(clock_registers_[0-9]+)(_regs)?$} [$net getName] -> branch]} continue
-    dict lappend tree_drivers $branch [list $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-}
-set retargeted 0
-foreach gate [$block getInsts] {
-    if {![string match ICGx1* [[$gate getMaster] getName]]} continue
-    set clock_pin [$gate findITerm CLK]
-    set registers [tree_registers [[$gate findITerm GCLK] getNet]]
-    if {![llength $registers]} continue
-    lassign [branch_of $gate] branch
-    set depth [expr {[mean_arrival $registers] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
-    set free_sum 0.0
-    foreach arrival [dict get $free_arrivals $branch] {
-        set free_sum [expr {$free_sum + $arrival}]
-    }
-    set wanted [expr {$free_sum / [llength [dict get $free_arrivals $branch]] - $depth}]
-    lassign [pin_center $clock_pin] pin_x pin_y
-    set best ""
-    set best_error 1e30
-    foreach entry [dict get $tree_drivers $branch] {
-        lassign $entry driver arrival
-        lassign [pin_center [$driver findITerm Y]] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > 80} continue
-        set error [expr {abs($arrival - $wanted)}]
-        if {$error < $best_error} {
-            set best $driver
-            set best_error $error
-        }
-    }
-    if {$best ne ""} {
-        $clock_pin disconnect
-        $clock_pin connect [[$best findITerm Y] getNet]
-        incr retargeted
-    }
-}
-estimate_parasitics -placement
-puts "gates: $retargeted clock gates moved to match the depth behind them"
-
-proc branch_arrival {branch} {
-    global branch_registers tile_insertion
-    set mean [mean_arrival [dict get $branch_registers $branch]]
-    return [expr {$branch eq "clock_tiles" ? $mean + $tile_insertion : $mean}]
-}
-
-# BRANCH DELAYS
-# The latest branch sets the target. Buffers are added ahead of each other branch's root while it is more than
-# 12 ps early, about half of what one buffer adds there, so each branch ends within that of the target.
+# TAP DELAYS
+# Buffers ahead of each tap's root bring its registers to the tiles' registers. The count is the mean of what the two
+# corners ask for. The tile's insertion is cell delay and scales like the buffers, so the two agree within a buffer.
+set delay_master BUFx4_ASAP7_75t_L
+set delays 0
 proc add_delay {root} {
-    global block delays
+    global block delays delay_master
     set feed_net [[$root findITerm A] getNet]
     lassign [pin_center [$root findITerm A]] x y
-    set delay [place_new clock_delay_$delays BUFx4_ASAP7_75t_L [expr {$x - 1.0}] $y]
-    set net [odb::dbNet_create $block clock_delay_net_$delays]
-    $net setSigType CLOCK
+    set delay [place_new clock_delay_$delays $delay_master [expr {$x - 1.0}] $y]
+    set net [new_clock_net clock_delay_net_$delays]
     [$root findITerm A] disconnect
     [$delay findITerm A] connect $feed_net
     [$delay findITerm Y] connect $net
@@ -406,33 +403,96 @@ proc add_delay {root} {
     incr delays
 }
 
-set delays 0
-set arrivals [dict create]
-foreach branch [dict keys $roots] {
-    dict set arrivals $branch [branch_arrival $branch]
-}
-puts "trunk: [join [lmap {branch arrival} $arrivals {format "%s %.1f ps" $branch $arrival}] {, }]"
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-foreach branch [dict keys $roots] {
-    set arrival [dict get $arrivals $branch]
-    for {set round 0} {$round < 40 && $arrival < $target - 12} {incr round} {
-        # One buffer for every 30 ps of the gap, and at least one, since a buffer adds about 25 ps here.
-        for {set count [expr {max(1, int(($target - $arrival) / 30))}]} {$count > 0} {incr count -1} {
-            add_delay [dict get $roots $branch]
+for {set round 0} {$round < 3} {incr round} {
+    set means [tap_arrivals]
+    set tiles [dict get $means tiles]
+    puts [format "trunk: round %d, tiles' registers %.1f ps slow, %.1f ps fast" $round \
+        [dict get $tiles slow] [dict get $tiles fast]]
+    set added 0
+    foreach root $tap_roots index [lsearch -all $tap_roots *] {
+        set slow_gap [expr {[dict get $tiles slow] - [dict get $means $index slow]}]
+        set fast_gap [expr {[dict get $tiles fast] - [dict get $means $index fast]}]
+        # One buffer adds about 26 ps slow and 15 ps fast here.
+        set count [expr {max(0, int(round(($slow_gap / 26.0 + $fast_gap / 15.0) / 2)))}]
+        puts [format "trunk: tap %d, %.1f ps slow, %.1f ps fast behind the tiles, %d buffers" $index $slow_gap $fast_gap $count]
+        for {} {$count > 0} {incr count -1} {
+            add_delay $root
+            incr added
         }
-        estimate_parasitics -placement
-        set arrival [branch_arrival $branch]
     }
-    puts [format "trunk: %s %.1f ps against %.1f ps" $branch $arrival $target]
+    estimate_parasitics -placement
+    if {!$added} break
 }
 puts "trunk: $delays delay buffers"
 
-# REGISTERS ON THE MEAN
-# Every register is brought within 40 ps of the mean clock arrival of the top's registers at both corners, and those
-# on the scheduler, L1 and triangle ports within 15 ps. Without this step, the L1 inputs into the fill and miss
-# queues missed setup by up to 216 ps, since those registers at the west end were clocked early against the mean
-# (top_final_1).
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside the nearest gate clone or register buffer, fed from that one's leaf net,
+# so that it is clocked with the registers there.
+set leaf_stages {}
+foreach inst [$block getInsts] {
+    if {[string match clock_gate_* [$inst getName]] || [string match clock_free_* [$inst getName]]} {
+        lappend leaf_stages $inst
+    }
+}
+foreach pin $sram_pins index [lsearch -all $sram_pins *] {
+    lassign [pin_center $pin] pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach stage $leaf_stages {
+        set is_gate [string match clock_gate_* [$stage getName]]
+        lassign [pin_center [$stage findITerm [expr {$is_gate ? "GCLK" : "Y"}]]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $stage
+            set best_distance $distance
+        }
+    }
+    set input [expr {[string match clock_gate_* [$best getName]] ? [$best findITerm CLK] : [$best findITerm A]}]
+    lassign [pin_center $input] x y
+    set sram_buffer [place_new clock_sram_$index BUFx12f_ASAP7_75t_L $x $y]
+    set sram_net [new_clock_net clock_sram_net_$index]
+    [$sram_buffer findITerm A] connect [$input getNet]
+    [$sram_buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    puts [format "sram clock: %s beside %s, %.1f um" [[$pin getInst] getName] [$best getName] $best_distance]
+}
+estimate_parasitics -placement
+
+# EARLY CLONES
+# A gate clone whose registers are more than 25 ps early on average gets a delay buffer at its clock pin. Moving a
+# late clone up its tree was tried as well, but one tree level is 40 to 60 ps there, and it doubled the registers
+# outside 30 ps of the mean (1,675 to 3,220).
 source $project_dir/flow/common/port_clock.tcl
+for {set round 0} {$round < 2} {incr round} {
+    lassign [port_errors [clocked_register_names]] errors means
+    set clone_errors [dict create]
+    dict for {name error} $errors {
+        set driver [[[clock_iterm $name] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_gate_* [[$driver getInst] getName]]} continue
+        dict lappend clone_errors [[$driver getInst] getName] [expr {([lindex $error 0] + [lindex $error 1]) / 2}]
+    }
+    set delayed 0
+    dict for {clone_name values} $clone_errors {
+        if {[tcl::mathop::+ {*}$values] / [llength $values] >= -25} continue
+        set clock_pin [[$block findInst $clone_name] findITerm CLK]
+        lassign [pin_center $clock_pin] x y
+        set delay [place_new clock_delay_$delays BUFx2_ASAP7_75t_L [expr {$x - 1.0}] $y]
+        set net [new_clock_net clock_delay_net_$delays]
+        [$delay findITerm A] connect [$clock_pin getNet]
+        [$delay findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr delays
+        incr delayed
+    }
+    estimate_parasitics -placement
+    puts "clones: round $round, $delayed delayed"
+    if {!$delayed} break
+}
+
+# REGISTERS ON THE MEAN
+# A final trim: every register is brought within 40 ps of the mean clock arrival of the top's registers at both
+# corners, and those on the scheduler, L1 and triangle ports within 15 ps.
 file delete $build_dir/4_1_cts.port_clock.rpt
 balance_registers [clocked_register_names] 40 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
 balance_registers [port_register_pins] 15 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
@@ -450,8 +510,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_design
-# Repair cannot take back clock skew, and each of the worst endpoints, the clock gates' enables, costs it minutes,
-# so it is given a bounded number of moves here and again after global routing.
+# Repair is given a bounded number of moves here, and again after global routing.
 repair_timing -setup -repair_tns 20 -max_iterations 300
 # The SRAMs' inputs need 50 ps of hold at every corner, and hold read across the hierarchy is a few ps worse
 # than at the top alone.
@@ -465,17 +524,14 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
+set means [tap_arrivals]
 set report [open $build_dir/4_1_cts.clock.rpt w]
-puts $report [format "tile insertion delay (slow view) %.1f ps" $tile_insertion]
-foreach branch [dict keys $roots] {
-    set arrivals [lsort -real [lmap pin [dict get $branch_registers $branch] {get_property $pin arrival_max_rise}]]
-    puts $report [format "%s: %d registers, mean arrival %.1f ps, from %.1f to %.1f ps%s" $branch [llength $arrivals] \
-        [branch_arrival $branch] [lindex $arrivals 0] [lindex $arrivals end] \
-        [expr {$branch eq "clock_tiles" ? " at the tile pins, mean with the tile's insertion delay" : ""}]]
+puts $report [format "tile insertion delay %.1f ps slow, %.1f ps fast (views)" [dict get $insertion slow] [dict get $insertion fast]]
+dict for {branch corners} $means {
+    puts $report [format "%s: mean clock arrival %.1f ps slow, %.1f ps fast" \
+        [expr {$branch eq "tiles" ? "tiles' registers" : "tap $branch"}] [dict get $corners slow] [dict get $corners fast]]
 }
-set arrivals [lsort -real [lmap pin $gated_registers {get_property $pin arrival_max_rise}]]
-puts $report [format "of these behind the top's clock gates: %d registers, mean arrival %.1f ps, from %.1f to %.1f ps" \
-    [llength $arrivals] [mean_arrival $gated_registers] [lindex $arrivals 0] [lindex $arrivals end]]
+puts $report "$clones gate clones, $free_buffers register buffers, $delays delay buffers"
 close $report
 report_clock_skew -digits 1 >> $build_dir/4_1_cts.clock.rpt
 report_clock_latency -digits 1 >> $build_dir/4_1_cts.clock.rpt
