@@ -12,15 +12,19 @@ global_connect
 check_supplies
 
 # NAMES
+# The database keeps the flops' synthesis names for sign-off. The netlist and SPEF below, which the timing views
+# read, take clean names for them as well.
 source $project_dir/flow/common/names.tcl
 free_port_names
-free_instance_names
+free_instance_names 1
 free_net_names
 
 # DATABASE AND HAND-OFF FILES
 # Written ahead of extraction, which drops the router's patches from the database.
 save_stage 6_final
 write_def $build_dir/6_final.def
+free_instance_names
+free_net_names
 # Fill and taps, which have only supply pins, are left out of the netlist.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {

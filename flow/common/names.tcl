@@ -20,10 +20,18 @@ proc clean_name {name} {
     return [string map {"\\" "" "$" "_" "[" "_" "]" "_" "." "_"} $name]
 }
 
-proc free_instance_names {} {
+# A flop that synthesis named after its register bit, which is how sign-off pairs it with the RTL's register.
+proc synthesis_register {inst} {
+    return [expr {[[$inst getMaster] isSequential] && [regexp {\$_[A-Z0-9_]+_$} [$inst getName]]}]
+}
+
+# With keep_registers such flops keep their names. Once they were renamed, sign-off's rtl check found no partner for
+# 206 of the box tester's registers.
+proc free_instance_names {{keep_registers 0}} {
     set block [ord::get_db_block]
     set renamed 0
     foreach inst [$block getInsts] {
+        if {$keep_registers && [synthesis_register $inst]} continue
         set name [$inst getName]
         set clean [clean_name $name]
         if {$clean eq $name} continue
