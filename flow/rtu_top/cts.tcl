@@ -512,12 +512,21 @@ estimate_parasitics -placement
 repair_design
 # Repair is given a bounded number of moves here, and again after global routing.
 repair_timing -setup -repair_tns 20 -max_iterations 300
-# The SRAMs' inputs need 50 ps of hold at every corner, and hold read across the hierarchy is a few ps worse
-# than at the top alone.
+# HOLD
+# The platform's dont-use list bars every *xp* cell, and with them the hold buffers HB1xp67 to HB4xp67. HB4xp67 has
+# about three times the delay of a BUFx2 at FF for 1.4 times its area, so they are freed for hold repair alone, with
+# the resizer's buffer pruning, which would drop them, turned off. A margin of 5 ps allows for hold read across the
+# hierarchy. With 10 ps, 8,288 endpoints asked for repair against 2,867 that missed, and the 9,350 buffers that it
+# stopped at crowded the west end (top_route_2).
 # Repair stops at a tenth of the design's cells in hold buffers, and what it leaves is reported by the stage.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
+set_opt_config -disable_buffer_pruning true
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
     utl::warn FLW 35 "hold repair stopped: $message"
 }
+reset_opt_config -disable_buffer_pruning
+set_dont_use $hold_buffers
 limit_slvt 0.24 60
 detailed_placement
 check_placement -verbose

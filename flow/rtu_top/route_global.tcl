@@ -18,9 +18,15 @@ report_stage 5_1_route_global.before_repair
 # TIMING REPAIR
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
-if {[catch {repair_timing -hold -verbose -hold_margin 10 -max_buffer_percent 10} message]} {
+# The hold buffers HB1xp67 to HB4xp67 are freed for hold repair, as after the tree.
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
+set_opt_config -disable_buffer_pruning true
+if {[catch {repair_timing -hold -verbose -hold_margin 5 -max_buffer_percent 10} message]} {
     utl::warn FLW 35 "hold repair stopped: $message"
 }
+reset_opt_config -disable_buffer_pruning
+set_dont_use $hold_buffers
 limit_slvt 0.24 50
 
 # Cells that repair added or resized are legalised, and only their nets are routed again.
