@@ -9,7 +9,10 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # Signals may use M7 alone over the tiles, since the tiles' views block M1 to M6.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The node, fill and request buses between the west end and the spine cross the inner SRAM column on M5 to M7
+# alone, and the first global route after a tree overflowed there (top_route_2). Those layers keep 15%.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
