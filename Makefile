@@ -259,7 +259,7 @@ ci-early: $(TILE)/3_1_global.odb $(TOP)/1_synth.v
 	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/flow_early_top
 
 # MODEL AND RTL CHECKS
-.PHONY: model model-test model-cases lint units unit-tile unit-top bench mutants ci
+.PHONY: model model-test model-cases lint units unit-tile unit-top bench mutants function ci
 
 model: model-test model-cases
 
@@ -295,7 +295,12 @@ bench:
 mutants:
 	signoff run signoff/rtu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
-ci: model-test lint units unit-tile unit-top mutants ci-flow ci-early
+# The bench, coverage and mutants on the frozen RTL, as CI runs them.
+function:
+	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/function
+
+ci: model-test lint units unit-tile unit-top function ci-flow ci-early
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own scripts. Every step runs,

@@ -1,0 +1,34 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 4bb8311. After it, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit and here.
+
+The first pass to GDS asked for these last changes, each from the report line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Asked for by
+   * - 1aa944e
+     - a port register in front of the fill queue, and an output stage with a skid entry on the L1 request and
+       scheduler result ports, so that ``l1_fill_*`` and the two ready inputs reach only their port's registers
+     - the top's paths after its tree (``top_route_2``): ``l1_req_ready`` into a miss-queue gate enable, depth 7,
+       -263.3 ps; ``l1_fill_valid`` into ``u_fill_queue/head_data``, depth 16, -136.6 ps, 392 endpoints;
+       ``sched_out_ready`` into the results gate enable, depth 4, -62.2 ps
+   * - 1aa944e
+     - the node buffer's assertion holds only after the top's reset
+     - the tile's gate-level run from all ones (``tile_signoff_1``): ``rtu_node_buffer.sv:86: Assertion failed in
+       rtu_tb.dut.u_node_buffer.no_access_in_clear``
+   * - 4bb8311
+     - the tile's three assertions of the same kind (``cull_ahead``, ``sorted_slot_ahead``, ``spill_count_settled``)
+       hold only after the tile's first reset
+     - the same fault, seen in RTL runs from all ones and from random starts, which stop at the first edge
+
+The port changes cost one cycle of fill latency. The bench on the frozen RTL passes all twelve runs, with 1,504 node
+tests per thousand cycles against the target of 1,500 (1,516 before) and 23 cycles from a root fill to its child's
+request (22 before). The assertion changes leave the synthesized logic as it was.
+
+From the freeze on, CI runs coverage with the bench and the mutants (``make function``).

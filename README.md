@@ -68,7 +68,8 @@ Open items are listed in `signoff/pending` and in the run records.
     .ci/run
 
 It checks that the tools are installed and runs `make ci`: the model tests, RTL lint, the unit benches of the box
-tester, reciprocal, tile and top, `signoff run signoff/rtu_top.toml --only lock,design,bench,mutants`, the tile flow
+tester, reciprocal, tile and top, `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants` (`make
+function`, with coverage since the RTL freeze), the tile flow
 through global placement with the floorplan and scan check and its fault test, and `signoff run --early` on both
 levels.
 
