@@ -86,6 +86,11 @@ ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
 ROUTE_KEY = <(echo route iterations $(ROUTE_ITERATIONS))
 
+# ALLOW_CONGESTION=N lets the top's global route keep the overflow left after N extra iterations, for a trial route.
+ALLOW_CONGESTION ?=
+export ALLOW_CONGESTION
+CONGESTION_KEY = <(echo congestion $(ALLOW_CONGESTION))
+
 # The tile's key counts only its own RTL, so that a change at the top leaves the tile's stages alone.
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rtu_tile.json"))["files"]))')
 TILE_SYNTH_INPUTS := $(TILE_RTL) flow/rtu_tile/config.mk flow/common/synth.tcl
@@ -189,7 +194,7 @@ $(TOP)/3_3_place.odb: $(TOP)/3_2_repair.odb FORCE
 $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb FORCE
 	$(call stage,rtu_top,cts,$@,$<,$(TOP_COMMON) flow/common/vt.tcl flow/common/port_clock.tcl)
 $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
-	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON))
+	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON) $(CONGESTION_KEY))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE
 	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON) $(ROUTE_KEY))
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE

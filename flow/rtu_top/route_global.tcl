@@ -13,8 +13,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # alone, and the first global route after a tree overflowed there (top_route_2). Those layers keep 15%.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+# A trial route may keep what overflow is left after ALLOW_CONGESTION extra iterations. The overflow stays in the
+# congestion report and the record, and the count is part of the stage's key.
+set congestion_options {}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ne ""} {
+    set congestion_options [list -allow_congestion -congestion_iterations $::env(ALLOW_CONGESTION)]
+}
 pin_access
-global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose {*}$congestion_options
 estimate_parasitics -global_routing
 report_stage 5_1_route_global.before_repair
 
