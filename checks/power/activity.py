@@ -106,10 +106,41 @@ def rtl_name(netlist_name):
     return netlist_name.replace("\\", "").replace("/", ".")
 
 
+# The final stage drops the escapes of net names and replaces their brackets, dots and dollar signs with '_'. A net
+# that find_bit cannot place is looked up by a key in which these and the scope dividers are '_', ending in _N_ for
+# bit N of a vector. A key that two RTL signals share maps nothing.
+NAME_MARKS = re.compile(r"[/.\[\]$]")
+BIT_KEY = re.compile(r"(.*)_(\d+)_$")
+
+
+def name_key(name):
+    return NAME_MARKS.sub("_", name.replace("\\", ""))
+
+
+def key_index(variables):
+    index = {}
+    for name in variables:
+        index.setdefault(name_key(name), []).append(name)
+    return index
+
+
+def find_clean_bit(variables, index, name):
+    key = name_key(name)
+    candidates = [(signal, None) for signal in index.get(key, [])]
+    match = BIT_KEY.match(key)
+    if match:
+        candidates += [(signal, match.group(2)) for signal in index.get(match.group(1), [])]
+    if len(candidates) != 1:
+        return None
+    signal, bit = candidates[0]
+    return find_bit(variables, signal if bit is None else f"{signal}[{bit}]")
+
+
 # NETLIST MAPPING
 # Every pin of a net whose name is an RTL signal takes that signal's activity. A flip-flop whose output net kept
-# no RTL name takes its register's activity on QN inverted, which is how the kit's QN-only flops are mapped.
-def map_netlist(path, prefix, variables):
+# no RTL name takes its register's activity on QN inverted, which is how the kit's QN-only flops are mapped. The
+# register is named by the flop's name in the database, and the pins by their names in the netlist.
+def map_netlist(path, prefix, variables, index):
     nets = {}
     flops = []
     for line in Path(path).read_text().splitlines():
@@ -117,23 +148,25 @@ def map_netlist(path, prefix, variables):
         if fields[0] == "net":
             nets[fields[1]] = [pin for pin in fields[2:] if not pin.startswith("$")]
         elif fields[0] == "flop":
-            flops.append(fields[1:])
+            if len(fields) != 5:
+                fail(f"flop line of {len(fields)} fields in {path}: {line}")
+            flops.append(fields[2:])
     if not nets or not flops:
         fail(f"netlist dump {path} has no nets or no flip-flops")
 
     signals = {}
     net_signal = {}
     for net, pins in nets.items():
-        bit = find_bit(variables, f"{prefix}.{rtl_name(net)}")
+        bit = find_bit(variables, f"{prefix}.{rtl_name(net)}") or find_clean_bit(variables, index, f"{prefix}.{net}")
         if bit:
             signals.setdefault((*bit, False), []).extend(pins)
             net_signal[net] = bit
     mapped_flops = 0
-    for instance, output, net in flops:
+    for output, net, register in flops:
         if net in net_signal:
             mapped_flops += 1
             continue
-        bit = find_bit(variables, f"{prefix}.{rtl_name(FLOP_SUFFIX.sub('', instance))}")
+        bit = find_bit(variables, f"{prefix}.{rtl_name(FLOP_SUFFIX.sub('', register))}")
         if bit and net in nets:
             signals.setdefault((*bit, output == "QN"), []).extend(nets[net])
             net_signal[net] = bit
@@ -170,6 +203,7 @@ def main():
     sources = {"load": windows["load"], "idle": windows[args.idle_source]}
     with open(args.vcd) as stream:
         variables = read_vcd_header(stream)
+        index = key_index(variables)
 
         # INSTANCES
         instances = [("top", "top", DESIGN_SCOPE, args.top_netlist)]
@@ -181,7 +215,7 @@ def main():
             summary["windows"][window] = {"start_ps": start, "end_ps": end, "source": window if window == "load"
                                           else args.idle_source}
         for name, level, prefix, netlist in instances:
-            signals, statistics = map_netlist(netlist, prefix, variables)
+            signals, statistics = map_netlist(netlist, prefix, variables, index)
             clock = find_bit(variables, f"{prefix}.clk")
             if clock is None:
                 fail(f"no clock {prefix}.clk in the design VCD")

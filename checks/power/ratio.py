@@ -28,7 +28,10 @@ def main():
         if not Path(path).exists():
             faults.append(f"no power results in {path}")
             continue
-        for line in Path(path).read_text().splitlines():
+        lines = Path(path).read_text().splitlines()
+        if not any(line.startswith("parasitics\t") for line in lines):
+            faults.append(f"no parasitics line in {path}, so its annotation was not checked")
+        for line in lines:
             fields = line.split("\t")
             if fields[0] == "power":
                 name, window, state, annotated, rest = fields[1:6]
