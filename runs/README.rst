@@ -65,3 +65,19 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - the first full sign-off runs of the tile; names with brackets, dots and dollar signs kept the timer from its
        parasitics and a net named like its buffer stopped the netlist readers, both fixed in the final stage; the
        tile then misses setup by 29 ps, and its route, RTL pairing, reset assertions and tile-level mutants stay open
+   * - ``top_tree_3.rst``
+     - ``rtu_top``
+     - the top's tree is an H-tree along the spine to eight equal taps, with each clock gate cloned per cluster of
+       registers at the leaves and the tiles on the taps; registers from -38 to +79 ps of the mean, against -207 to
+       +240 ps
+   * - ``rtl_freeze.rst``
+     - both
+     - the RTL is frozen at 4bb8311 after the port registers and the reset conditions of the assertions
+   * - ``tile_route_3.rst``
+     - ``rtu_tile``
+     - the pin band held to 60% density and a setup margin at global route; the router's passes leave about half the
+       violations of the last route
+   * - ``top_route_3.rst``
+     - ``rtu_top``
+     - the new tree and the HB hold buffers let the top route globally with no overflow; port paths lose about 115 ps
+       to the derate on a 1 ns insertion delay, and the fill port's hold buffers break its setup

@@ -45,4 +45,4 @@ reason = "the flops are swapped for scan flops and stitched with the tiles' chai
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch follows each tile chain, where the chain leaves the tile's gated clock"
+reason = "a lockup latch follows each tile chain where the chain leaves the tile, on the register tree that clocks the tile's registers and the top's together"

@@ -79,10 +79,15 @@ Other targets: `make model` (tests and case regeneration), `make bench`, one tar
 `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
 runs again only when the content of its scripts or of the stages before it changes. `ROUTE_ITERATIONS=N` stops the
-detailed router after N passes for a trial route, which keeps its violations and is keyed apart from a full route.
+detailed router after N passes for a trial route, which keeps its violations and is keyed apart from a full route, and
+`ALLOW_CONGESTION=N` lets the top's global route keep the overflow left after N extra iterations, keyed the same way.
+
+CI aims at 20 minutes. Its last run on a clean clone (919f726, with an empty HOME and four sign-off jobs beside two
+flow runs) passed in 35 minutes, most of them in the bench, coverage and mutants on the frozen RTL.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off),
-OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
+OpenROAD (with its timer `sta`, which writes the routed levels' timing views and runs flat timing and idle power) and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 Verilog, Python 3 with the `klayout` module (`$PYTHON_EXE`), and GNU make.
