@@ -57,7 +57,7 @@ $(call keyed,$(3),$(if $(4),$(4).key) flow/$(1)/$(2).tcl constraints/$(1).sdc $(
 endef
 
 .PHONY: FORCE tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-cts \
-	tile-route-global tile-route tile-final tile-gds tile-views tile-abstract \
+	tile-route-global tile-route tile-route-repair tile-final tile-gds tile-views tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-cts top-route-global \
 	top-route top-final top-gds top-views top-bumps \
 	check-tile check-top check-selftest early-tile early-top ci-flow ci-early clean-tile clean-top
@@ -75,6 +75,7 @@ tile-place: $(TILE)/3_3_place.odb
 tile-cts: $(TILE)/4_1_cts.odb
 tile-route-global: $(TILE)/5_1_route_global.odb
 tile-route: $(TILE)/5_2_route.odb
+tile-route-repair: $(TILE)/5_3_route_repair.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_typical.lib $(TILE)/rtu_tile_fast.lib
@@ -123,7 +124,9 @@ $(TILE)/5_1_route_global.odb: $(TILE)/4_1_cts.odb FORCE
 	$(call stage,rtu_tile,route_global,$@,$<,flow/common/vt.tcl)
 $(TILE)/5_2_route.odb: $(TILE)/5_1_route_global.odb FORCE
 	$(call stage,rtu_tile,route_detail,$@,$<,$(ROUTE_KEY))
-$(TILE)/6_final.odb: $(TILE)/5_2_route.odb FORCE
+$(TILE)/5_3_route_repair.odb: $(TILE)/5_2_route.odb FORCE
+	$(call stage,rtu_tile,route_repair,$@,$<,flow/common/route_repair.tcl)
+$(TILE)/6_final.odb: $(TILE)/5_3_route_repair.odb FORCE
 	$(call stage,rtu_tile,final,$@,$<,flow/common/final.tcl flow/common/names.tcl)
 $(TILE)/6_final.gds: $(TILE)/6_final.odb FORCE
 	$(call keyed,$@,$<.key flow/common/gds.py,\
