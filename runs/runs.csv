@@ -20,3 +20,7 @@ top_route_2,rtu_top,5_1_route_global (stopped with overflow),-263.3,-42408.6,-34
 signoff_tile_1,rtu_tile,signoff (e245606 final),-5.8,,-18.4,,558,62.6,66287,9105,18,SIGNOFF FAIL; 7 checks could not read the netlist; 46758 nets without parasitics
 signoff_tile_2,rtu_tile,signoff (8843292 final),-29.4,-276.8,1.6,,558,62.6,66287,9105,31,SIGNOFF FAIL on slack structure rtl gatesim mutants routing drc lvs record; 18 checks pass; IR 0.048%
 ci_5,rtu_tile,3_1_global,,,,,,,,,17,.ci/run on a clean clone of 000b8c3 with an empty HOME; passed beside the tile's second sign-off run
+tile_route_3,rtu_tile,6_final (six router passes),18.7,0,7.9,0,2,62.8,67279,9242,147,pin band at 60% density in global placement; router passes 23289/4326/3290/69/2
+signoff_tile_3,rtu_tile,signoff (3464332 final),5.3,0,1.9,,0,63.2,67279,9189,54,SIGNOFF FAIL on routing alone (2 router violations); every other check passes once its pending row is removed; IR 0.050%
+top_route_3,rtu_top,5_2_route (two router passes),-106.4,,-35.5,0,5144,65 (macros included),,,,RTL 1aa944e; H-tree to eight taps with gate clones; no overflow after 13 extra iterations; setup and hold at global route after repair
+ci_6,both,3_1_global (tile),,,,,,,,,35,.ci/run on a clean clone of 919f726 with an empty HOME beside two flow runs; coverage joins the bench and mutants

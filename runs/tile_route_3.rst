@@ -56,3 +56,68 @@ Detailed route, violations after each router pass:
    * - 1
      - 9,437
      - 4,326
+   * - 2
+     - 8,771
+     - 3,290
+   * - 3
+     - 7,739 at 30%, stopped
+     - 69
+   * - 4
+     - 
+     - 2
+   * - 5
+     - 
+     - 2 (the route ended after its fifth pass, 147 minutes at eight threads, 21.5 GB)
+
+The two that are left are M3 spacing against VSS under the north edge::
+
+   violation type: Metal Spacing
+       srcs: net:net5633 net:VSS
+       bbox = (55.4250, 118.7830) - (55.4400, 118.7840) on Layer M3
+
+The band's density was the cause of the first route's failure to converge: with it at 60% in global placement the
+router cleared the tile in five passes. A route repair stage (``5_3_route_repair``) now routes the nets that the
+router's report names again, from incremental guides.
+
+Sign-off
+--------
+
+``signoff run signoff/rtu_tile.toml -j 6 --record`` on the final database of the six-pass route (commit 3464332,
+54 minutes) gave ``SIGNOFF FAIL`` with every check passing except routing (the two violations, listed in
+``signoff/pending``); slack, rtl, gatesim, drc and lvs failed only because their pending rows had nothing left to
+hold, and those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``tile_signoff_1`` (8843292)
+     - This pass
+   * - slack
+     - setup -29.4 ps at SS, hold +1.6 ps at FF
+     - setup +5.3 ps at SS, hold +1.9 ps at FF
+   * - rtl
+     - 96 of 8,559 registers differ, 206 unpaired
+     - every register proved (flops keep their synthesis names)
+   * - gatesim
+     - stops on an RTL assertion from all ones
+     - passes
+   * - mutants
+     - 50% and 80%
+     - 96.7% and 95%
+   * - routing
+     - 9,006 markers
+     - 2
+   * - drc
+     - 558 beyond a stock block's
+     - none beyond a stock block's
+   * - lvs
+     - 379 shorts
+     - passes
+   * - power, ir
+     - 2.31 mW, 0.048%
+     - 2.25 mW, 0.050% (0.35 mV)
+
+The final database, netlist and SPEF gave a timing view with every loaded driver annotated (sta), and an insertion
+delay of 289 ps slow and 176 ps fast. The scan chains shift intact (4 x 2,193 flops, ``make check-scan-tile``), SLVT is
+21.1% of the cells, and utilization is 52.7% at the floorplan, 56.8% placed and 62.8% final.

@@ -43,6 +43,11 @@ not start the top again from placement.
      - -106.4
      - -35.5
      - no overflow after the incremental route; 898 more hold buffers
+   * - detailed route (``5_2_route``), trial of two passes
+     -
+     -
+     - 37,230 violations after the first pass, 5,144 after the second (``make THREADS=6 ROUTE_ITERATIONS=1``, 104
+       minutes, 12 GB)
 
 Clock tree
 ----------
