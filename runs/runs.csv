@@ -24,3 +24,6 @@ tile_route_3,rtu_tile,6_final (six router passes),18.7,0,7.9,0,2,62.8,67279,9242
 signoff_tile_3,rtu_tile,signoff (3464332 final),5.3,0,1.9,,0,63.2,67279,9189,54,SIGNOFF FAIL on routing alone (2 router violations); every other check passes once its pending row is removed; IR 0.050%
 top_route_3,rtu_top,5_2_route (two router passes),-106.4,,-35.5,0,5144,65 (macros included),,,,RTL 1aa944e; H-tree to eight taps with gate clones; no overflow after 13 extra iterations; setup and hold at global route after repair
 ci_6,both,3_1_global (tile),,,,,,,,,35,.ci/run on a clean clone of 919f726 with an empty HOME beside two flow runs; coverage joins the bench and mutants
+top_route_3_final,rtu_top,6_final (trial route of two router passes),-139.6,,-71.7,0,5144,65 (macros included),,,,RTL 1aa944e; final report on placement estimates; GDS written with the twelve tiles merged; SLVT 14.75%
+signoff_top_1,rtu_top,signoff (22bbcc6 configuration; top_route_3 final),,,,,,,,,,cut off with its machine; structure and equiv pass after configuration fixes; gatesim fails on the final netlist in reset; slack routing drc lvs not reached
+flat_timing_1,both,check-flat-timing (tile_route_3 and top_route_3 final),-868.5,,-20.8,,,,,,,scan_out in functional mode worst; functional paths to -344 ps; skew 202.3 ps at SS and 121.0 ps at FF; scan shift intact on the routed top

@@ -111,3 +111,70 @@ The stage's script was edited while the stage ran (the ``ALLOW_CONGESTION`` opti
 it goes, so the stage stopped on the changed lines after it had saved its database (``invalid command name "rbose"``,
 in the picture step). The database is complete, and its key was written by hand from the script as committed,
 which behaves the same with the option unset. Scripts are no longer edited while their stage runs.
+
+Final, GDS and the first sign-off run
+-------------------------------------
+
+The final stage ran on the two-pass trial route and wrote the GDS of the top with the twelve tiles merged. Its
+report, on placement estimates, gave setup -139.6 ps at SS and hold -71.7 ps at FF, and SLVT was 14.75% of the top's
+cells. The machine that held this build was stopped while the first full ``signoff run signoff/rtu_top.toml`` was
+still working, so its logs and databases are lost, and the figures below are the ones noted while it ran. The checks
+that had reported by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and action
+   * - lock, design, bench, coverage, mutants, grid, placement, crossings
+     - pass
+     -
+   * - size
+     - fail
+     - already listed: the top's own logic is above the size bar (runs/synthesis_sizes.rst)
+   * - structure
+     - fail
+     - 45 constant outputs and 85 unread inputs, each a bit that the interface document gives as 0 or ignored. They
+       are now listed under ``[[allow]]`` with that reason, and ``--only structure`` passed
+   * - equiv, rtl
+     - fail
+     - both compared the tiles' 48 ``scan_in`` pins, which scan stitching rewires. These are read only with
+       ``scan_en`` high, so the functional comparison now holds them at 0, and ``--only equiv`` passed
+   * - gatesim
+     - fail
+     - the final netlist only, test ``reset`` from all ones: ``tri_req_valid`` high in reset at cycle 2. The
+       synthesized netlist and the RTL pass the same test. The cause is not found yet
+   * - slack, clocks, electrical, routing, antennas, ir, power, drc, lvs
+     - not reached
+     - the run was cut off. Routing and drc would fail on the trial route's 5,144 violations, and slack on the
+       figures above
+
+Own checks on the routed top
+----------------------------
+
+``make check-scan-top`` shifted every chain intact (16 chains of 7,626 or 7,627 flops). ``make check-flat-timing``
+read both final netlists, the top's SPEF and each tile's SPEF by path, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - worst slack
+     - setup -868.5 ps
+     - hold -20.8 ps
+   * - skew across the hierarchy (100 ps)
+     - 202.3 ps (tile registers 792 to 931 ps, top registers 808 to 995 ps)
+     - 121.0 ps
+   * - worst paths
+     - ``scan_out*`` from the chains' last lockup latches in functional mode, then the fill-queue paths at -344 ps
+     - tile ``msg_data`` outputs into the row's ``buffer_q`` registers
+
+The scan outputs carry the SDC's functional output delay of 400 ps, and a negative-level lockup latch at the end of
+a chain launches on the falling edge, so that path cannot meet 1 ns in functional mode. It needs either a
+functional-mode constraint with its proof or chains that end on a flop, and neither is in this pass. Skew across the
+hierarchy is twice the limit at SS, and most of it is the top's own: its registers spread over 187 ps after
+routing, against 117 ps after the tree, while the tiles' registers stay within 139 ps.
+The idle-power run on the routed databases was cut off with the machine, so the routed idle ratio is not measured.

@@ -12,11 +12,12 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 **The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). In the second pass to GDS
 the tile was routed in six router passes, went through final, GDS and a full `signoff run`, and meets timing at
 sign-off (setup +5.3 ps, hold +1.9 ps); its only open check is routing, with 2 router violations that a route repair
-stage now routes again. The top was rebuilt on the frozen RTL with a new clock tree (registers within -38 to +79 ps
-of their mean, against -207 to +240 ps before) and routed globally with no overflow; its detailed route, GDS and
-first full sign-off run follow in this pass. Its setup is 106 ps short after global route, on port paths that lose
-about 115 ps to the derate on a 1 ns insertion delay and on the bank arbitration across the west end
-(runs/top_route_3.rst).
+stage now routes again. The top was rebuilt on the frozen RTL with a new clock tree, routed globally with no overflow,
+routed in a trial of two router passes (5,144 violations left) and taken to final and GDS. Its first full sign-off run
+was cut off with its machine; of the checks that reported, gatesim fails on the final netlist in reset, and the rest
+of the misses are listed in `signoff/pending` (runs/top_route_3.rst). Flat timing across the routed hierarchy misses
+setup by 868.5 ps (scan outputs in functional mode), hold by 20.8 ps and skew by a factor of two. Both levels are being
+built again from a clean checkout.
 
 ## Targets and measured results
 
@@ -47,12 +48,12 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
 | Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 67,983 cells synthesized (open) | 1aa944e, `top_route_3` |
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
-| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; top after its tree: 16 chains of 7,626 or 7,627 flops intact; the routed top not measured | `make check-scan-tile` on `tile_route_3`; `checks/scan_shift/run.py` on the top's `4_1_cts` |
+| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` on `top_route_3` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.71% (21.4 of 200.1 mW) on the routed tile of `tile_route_2` and the top after its tree, placement parasitics, so an estimate | `make check-idle-power` (POWER_ESTIMATE=top) at 78e99ab |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top not measured | 3464332, `signoff_tile_3` |
-| Hold at FF and skew across the hierarchy (100 ps), flat timing | met | not measured: the top has no final netlist yet | |
+| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -868.5 ps (scan outputs in functional mode; -344 ps on functional paths), hold -20.8 ps, skew 202.3 ps at SS and 121.0 ps at FF | `make check-flat-timing` on `top_route_3` final (trial route) and `tile_route_3` |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 35 minutes with four sign-off jobs beside two flow runs | 919f726 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: every check passes except routing (2 router violations, open); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top: not run yet in this pass | 3464332, `signoff_tile_3` |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: every check passes except routing (2 router violations, open); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top: the first full run was cut off; structure and equiv passed after their configuration fixes, gatesim fails on the final netlist (reset from all ones), slack, routing, drc, lvs and the layout checks not reached | 3464332, `signoff_tile_3`; top at 22bbcc6, `top_route_3` |
 
 Open items are listed in `signoff/pending` and in the run records.
 
