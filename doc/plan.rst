@@ -389,9 +389,10 @@ the tiles and join their M6 straps, M8 straps on a 21.6 um pitch and M9 straps 5
 bumps land. The SRAMs' M4 supply bars are joined from the M5 straps. Signals route on M2 to M7. The tiles' views block
 M1 to M6, so M7 alone crosses the tiles.
 
-The top's flip-flops are split by x into sixteen scan chains. Each chain starts at ``scan_in[i]``, runs through its
-share of the top's flip-flops, then through three of the tiles' 48 chains in tile order, each followed by a lockup
-latch (``DLLx1``) on that tile's gated clock, and ends at ``scan_out[i]``.
+The top's flip-flops are split by x into sixteen scan chains. Each chain starts at ``scan_in[i]``, runs through three
+of the tiles' 48 chains in tile order, each followed by a lockup latch (``DLLx1``) on that tile's gated clock, then
+through its share of the top's flip-flops, and ends at ``scan_out[i]``. A chain ends on a flip-flop because a lockup
+latch at ``scan_out[i]`` would launch on the falling edge, which the functional output budget of 400 ps cannot take.
 
 Clocking
 --------

@@ -178,8 +178,10 @@ proc scan_flops {} {
     return $flops
 }
 
-# Stitches the top's chains: a share of the top's flops by x from scan_in[i], then a share of the tiles' own
-# chains, each followed by a lockup latch on its tile's clock, then scan_out[i]. tile_chains lists {instance chain}.
+# Stitches the top's chains: from scan_in[i] through a share of the tiles' own chains, each followed by a lockup
+# latch on its tile's clock, then through a share of the top's flops by x to scan_out[i]. The chain ends on a top
+# flop, since a lockup latch there would launch scan_out on the falling edge in functional mode. tile_chains lists
+# {instance chain}.
 proc stitch_top_chains {flops chains tile_chains buffer_master latch_master} {
     set block [ord::get_db_block]
     set sorted [lsort -integer -index 0 [lmap inst $flops {list [lindex [flop_location $inst] 0] $inst}]]
@@ -187,16 +189,7 @@ proc stitch_top_chains {flops chains tile_chains buffer_master latch_master} {
     set band [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
     set latch [[ord::get_db] findMaster $latch_master]
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last [expr {($chain + 1) * $total / $chains - 1}]
-        set stripe [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
-        set order [order_stripe $stripe $band 0]
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [output_net $inst QN]
-        }
-        set last_inst [lindex $order end]
         set share [expr {[llength $tile_chains] / $chains}]
         foreach entry [lrange $tile_chains [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] {
             lassign $entry tile index
@@ -211,8 +204,17 @@ proc stitch_top_chains {flops chains tile_chains buffer_master latch_master} {
             set pin_box [[$tile findITerm "scan_out\[$index\]"] getBBox]
             $lockup setLocation [$pin_box xMin] [$pin_box yMin]
             $lockup setPlacementStatus PLACED
-            set last_inst $lockup
         }
+
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set stripe [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
+        set order [order_stripe $stripe $band 0]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+        set last_inst [lindex $order end]
         drive_scan_out $chain $previous $last_inst $buffer_master
         puts "scan: chain $chain has [llength $order] flops and $share tile chains"
     }
