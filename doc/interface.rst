@@ -111,7 +111,7 @@ Top ports
      - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
-     - scan chains, stitched after synthesis (``scan_out`` is 0 in the RTL)
+     - scan chains, stitched after synthesis (``scan_out`` is 0 while ``scan_en`` is low)
 
 A beat, result or node request moves at each clock edge at which its valid and ready are both high. Once the block
 raises ``sched_out_valid`` or ``l1_req_valid``, it holds the valid high and the data unchanged until the transfer. The

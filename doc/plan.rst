@@ -391,8 +391,9 @@ M1 to M6, so M7 alone crosses the tiles.
 
 The top's flip-flops are split by x into sixteen scan chains. Each chain starts at ``scan_in[i]``, runs through three
 of the tiles' 48 chains in tile order, each followed by a lockup latch (``DLLx1``) on that tile's gated clock, then
-through its share of the top's flip-flops, and ends at ``scan_out[i]``. A chain ends on a flip-flop because a lockup
-latch at ``scan_out[i]`` would launch on the falling edge, which the functional output budget of 400 ps cannot take.
+through its share of the top's flip-flops, and ends at ``scan_out[i]`` through an AND gate with ``scan_en``. The gate
+keeps ``scan_out`` at 0 in functional mode, as in the RTL, so the chain's last stage is timed to ``scan_out`` in shift
+mode only.
 
 Clocking
 --------

@@ -34,6 +34,26 @@ foreach name [lsort -dictionary $tile_names] {
 }
 stitch_top_chains [scan_flops] 16 $tile_chains BUFx2_ASAP7_75t_L DLLx1_ASAP7_75t_L
 
+# SCAN OUTPUT GATES
+# Each scan_out is gated by scan_en, so that it stays 0 in functional mode as the RTL's tied output does, and its
+# functional path ends at the gate under case analysis.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    set chain_end [[$buffer findITerm A] getNet]
+    set port_net [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] x y
+    odb::dbInst_destroy $buffer
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 global_connect
