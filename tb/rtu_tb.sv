@@ -60,6 +60,7 @@ module rtu_tb;
   rtu_tb_sched u_sched (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sched_in_valid  (sched_in_valid),
     .sched_in_ready  (sched_in_ready),
     .sched_in_data   (sched_in_data),
@@ -71,6 +72,7 @@ module rtu_tb;
   rtu_tb_l1 u_l1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .l1_req_valid  (l1_req_valid),
     .l1_req_ready  (l1_req_ready),
     .l1_req_addr   (l1_req_addr),
@@ -83,6 +85,7 @@ module rtu_tb;
   rtu_tb_tri u_tri (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .tri_req_valid  (tri_req_valid),
     .tri_req_data   (tri_req_data),
     .tri_req_credit (tri_req_credit),
@@ -123,9 +126,10 @@ module rtu_tb;
       finish_run();
   end
 
-  // The scan outputs are 0 in the RTL, in every cycle and in reset.
-  always @(posedge clk)
-    if (scan_out !== 16'h0)
+  // The scan outputs are 0 whenever scan_en is low, in reset as well. They are sampled on the falling edge, by which
+  // a scan_en change at the rising edge has passed the netlist's output gates too.
+  always @(negedge clk)
+    if (!scan_en && scan_out !== 16'h0)
       fail($sformatf("scan_out is %h", scan_out));
 
   function automatic bit work_pending();

@@ -5,6 +5,7 @@ module rtu_tb_l1
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         l1_req_valid,
   output logic         l1_req_ready,
   input  logic [41:0]  l1_req_addr,
@@ -25,6 +26,7 @@ module rtu_tb_l1
 
   request_t pending [$];
   int reset_edges = 0;
+  int settle_edges = 0;         // reset edges in a row with scan_en low
 
   initial begin
     l1_req_ready = 0;
@@ -160,7 +162,8 @@ module rtu_tb_l1
     l1_fill_data <= {16{rnd(RNG_L1)}};
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= RESET_SETTLE && l1_req_valid)
+      settle_edges = scan_en ? 0 : settle_edges + 1;
+      if (settle_edges >= RESET_SETTLE && l1_req_valid)
         fail("l1_req_valid high in reset");
       l1_outstanding = 0;
       fills_since_reset = 0;
@@ -178,6 +181,7 @@ module rtu_tb_l1
       if (reset_edges > 0)
         pending.delete();
       reset_edges = 0;
+      settle_edges = 0;
       if ($isunknown(l1_req_valid))
         fail("l1_req_valid unknown");
       if (l1_req_valid && l1_req_ready)

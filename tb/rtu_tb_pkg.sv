@@ -9,6 +9,8 @@ package rtu_tb_pkg;
   localparam int MESSAGE_LIMIT = 30;  // failures printed
 
   // rst_n is registered at the port, so the port registers answer it from the third edge that samples it low.
+  // A reset edge with scan_en high restarts the count, since the netlist's scan flops shift then instead of
+  // taking the reset.
   localparam int RESET_SETTLE = 3;
 
   // RUN STATE

@@ -5,6 +5,7 @@ module rtu_tb_sched
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         sched_in_valid,
   input  logic         sched_in_ready,
   output logic [255:0] sched_in_data,
@@ -13,7 +14,7 @@ module rtu_tb_sched
   input  logic [127:0] sched_out_data
 );
 
-  int reset_edges = 0;
+  int settle_edges = 0;         // reset edges in a row with scan_en low
   int edges_after_reset = 0;
 
   initial begin
@@ -261,12 +262,12 @@ module rtu_tb_sched
   // LINK
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_edges++;
+      settle_edges = scan_en ? 0 : settle_edges + 1;
       edges_after_reset = 0;
-      if (reset_edges >= RESET_SETTLE && (sched_in_ready || sched_out_valid))
+      if (settle_edges >= RESET_SETTLE && (sched_in_ready || sched_out_valid))
         fail($sformatf("sched_in_ready %0d or sched_out_valid %0d high in reset", sched_in_ready, sched_out_valid));
     end else begin
-      reset_edges = 0;
+      settle_edges = 0;
       edges_after_reset++;
       if (edges_after_reset <= RESET_CYCLES && sched_in_ready)
         fail($sformatf("sched_in_ready high %0d cycles after rst_n rose, before the tiles leave reset",

@@ -5,6 +5,7 @@ module rtu_tb_tri
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         tri_req_valid,
   input  logic [319:0] tri_req_data,
   output logic         tri_req_credit,
@@ -21,6 +22,7 @@ module rtu_tb_tri
   answer_t pending [$];
   longint credit_due [$];
   int reset_edges = 0;
+  int settle_edges = 0;         // reset edges in a row with scan_en low
 
   initial begin
     tri_req_credit = 0;
@@ -173,7 +175,8 @@ module rtu_tb_tri
     tri_req_credit <= 0;
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= RESET_SETTLE && tri_req_valid)
+      settle_edges = scan_en ? 0 : settle_edges + 1;
+      if (settle_edges >= RESET_SETTLE && tri_req_valid)
         fail("tri_req_valid high in reset");
       tri_credits = TRI_CREDITS;
       tri_outstanding = 0;
@@ -190,6 +193,7 @@ module rtu_tb_tri
       if (reset_edges > 0)
         pending.delete();
       reset_edges = 0;
+      settle_edges = 0;
       if ($isunknown(tri_req_valid))
         fail("tri_req_valid unknown");
       if (tri_req_valid)
