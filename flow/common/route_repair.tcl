@@ -15,41 +15,28 @@ foreach line [split [read $report] \n] {
 close $report
 puts "repair: [dict size $names] nets to route again: [lrange [dict keys $names] 0 19]"
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That net loses its
-# wires as well, and the route is run again.
-proc unroute_nets {block names} {
+# The router can stop on a pin without an access point (DRT-1231), on a net that was not touched. A second
+# detailed_route in the same session then routes the whole block again from its guides, so the stage keeps the
+# route as it was and says so.
+if {[dict size $names]} {
     global_route -start_incremental
-    foreach name $names {
+    foreach name [dict keys $names] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental
-}
-
-if {[dict size $names]} {
-    unroute_nets $block [dict keys $names]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $build_dir/5_3_route_repair.drc.rpt -verbose 1} message]
-        set messages [utl::teeStringEnd]
-        if {!$failed} break
-        set stuck {}
-        foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
-                $messages] {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net ne "NULL"} {
-                lappend stuck [$net getName]
-            }
-        }
-        if {![llength $stuck] || $attempt >= 4} {
-            utl::error FLW 34 "the repair route stopped: $message"
-        }
-        puts "repair: attempt $attempt stopped on pins without access, nets routed again: $stuck"
-        unroute_nets $block $stuck
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/5_3_route_repair.drc.rpt -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {$failed} {
+        set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+            set pin
+        }]
+        utl::warn FLW 34 "the repair route stopped ($message, pins without access: $pins), so the route is kept as it was"
+        file copy -force $build_dir/5_2_route.odb $build_dir/5_3_route_repair.odb
+        exit 0
     }
 }
 
