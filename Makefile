@@ -81,11 +81,15 @@ tile-gds: $(TILE)/6_final.gds
 tile-abstract: $(TILE)/rtu_tile.lef $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_typical.lib $(TILE)/rtu_tile_fast.lib
 tile-views: tile-abstract
 
-# A trial route stops after ROUTE_ITERATIONS passes of the detailed router and keeps its violations. The count is
-# part of the route's key, so that a full route never takes a trial's database.
-ROUTE_ITERATIONS ?=
-export ROUTE_ITERATIONS
+# A trial route stops after a number of passes of the detailed router and keeps its violations; an empty count routes
+# until the router is done. Each level has its own count, part of its route's key, so that a full route never takes a
+# trial's database and a top's trial never routes the tile again. The defaults are the counts of the last routed
+# passes (runs/tile_route_3.rst, runs/top_route_3.rst).
+TILE_ROUTE_ITERATIONS ?= 5
+TOP_ROUTE_ITERATIONS ?= 1
 ROUTE_KEY = <(echo route iterations $(ROUTE_ITERATIONS))
+$(TILE)/5_2_route.odb: export ROUTE_ITERATIONS = $(TILE_ROUTE_ITERATIONS)
+$(TOP)/5_2_route.odb: export ROUTE_ITERATIONS = $(TOP_ROUTE_ITERATIONS)
 
 # ALLOW_CONGESTION=N lets the top's global route keep the overflow left after N extra iterations, for a trial route.
 ALLOW_CONGESTION ?=

@@ -81,3 +81,8 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_top``
      - the new tree and the HB hold buffers let the top route globally with no overflow; port paths lose about 115 ps
        to the derate on a 1 ns insertion delay, and the fill port's hold buffers break its setup
+   * - ``top_scan_out.rst``
+     - ``rtu_top``
+     - each scan chain now ends on a top flop and leaves through a gate with ``scan_en``, which removes the functional
+       ``scan_out`` paths; the gate-level reset failure came from the bench counting shift cycles as reset edges; the
+       top's own registers already spread over 123 ps after the tree, which is most of the skew across the hierarchy

@@ -80,12 +80,14 @@ Other targets: `make model` (tests and case regeneration), `make bench`, one tar
 `top-` stages, `top-views` included), `make check-tile`, `make check-top`, and the project's own checks (`check-scan-tile`, `check-scan-top`,
 `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
-runs again only when the content of its scripts or of the stages before it changes. `ROUTE_ITERATIONS=N` stops the
-detailed router after N passes for a trial route, which keeps its violations and is keyed apart from a full route, and
-`ALLOW_CONGESTION=N` lets the top's global route keep the overflow left after N extra iterations, keyed the same way.
+runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
+`TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
+violations and is keyed apart from a full route (an empty value routes until the router is done). They default to 5
+and 1, the trial routes of the last pass, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
+the top's global route keep the overflow left after N extra iterations, keyed the same way.
 
-CI aims at 20 minutes. Its last run on a clean clone (919f726, with an empty HOME and four sign-off jobs beside two
-flow runs) passed in 35 minutes, most of them in the bench, coverage and mutants on the frozen RTL.
+CI aims at 20 minutes. Its last run on a clean clone (1c141f0, with an empty HOME and three sign-off jobs beside a
+detailed route) passed in 24 minutes, most of them in the bench, coverage and mutants on the frozen RTL.
 
 ## Tools
 
