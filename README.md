@@ -9,15 +9,16 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after placement: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
 
-**The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). In the second pass to GDS
-the tile was routed in six router passes, went through final, GDS and a full `signoff run`, and meets timing at
-sign-off (setup +5.3 ps, hold +1.9 ps); its only open check is routing, with 2 router violations that a route repair
-stage now routes again. The top was rebuilt on the frozen RTL with a new clock tree, routed globally with no overflow,
-routed in a trial of two router passes (5,144 violations left) and taken to final and GDS. Its first full sign-off run
-was cut off with its machine; of the checks that reported, gatesim fails on the final netlist in reset, and the rest
-of the misses are listed in `signoff/pending` (runs/top_route_3.rst). Flat timing across the routed hierarchy misses
-setup by 868.5 ps (scan outputs in functional mode), hold by 20.8 ps and skew by a factor of two. Both levels are being
-built again from a clean checkout.
+**The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in
+six router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout,
+with the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on
+2 router violations that the route repair stage has not cleared yet (runs/tile_route_4.rst). The top reached final
+and GDS in its third pass on a trial route of two router passes (5,144 violations left). Its first full sign-off run was
+cut off with its machine, and every top check not passed or not reached is listed in `signoff/pending`
+(runs/top_route_3.rst). Since then the top's scan chains end on a flop behind a gate with `scan_en`, and the bench's
+reset checks no longer count shift cycles, which cleared the gatesim failure on a scratch netlist
+(runs/top_scan_out.rst). Skew across the hierarchy (202.3 ps routed, against 100 ps) comes mostly from the top's own
+register tree, which is the next work, with the top's setup at the L1 port and the bank arbitration.
 
 ## Targets and measured results
 
@@ -28,10 +29,10 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 (1,516 before the fill port register) | 919f726, `make function` in the CI run on a clean clone |
-| Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass, 20.8 s of simulation | same run |
-| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | same run; tile: `signoff run signoff/rtu_tile.toml` at 3464332 (`signoff_tile_3`) |
-| Coverage, lines and branches | 90% each | 99.9% and 99.2% | 919f726, same run |
+| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 (1,516 before the fill port register) | 1c141f0, `make function` in the CI run on a clean clone |
+| Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass, 18.6 s of simulation | same run |
+| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | same run; tile: `signoff run signoff/rtu_tile.toml` on the f2fa7c1 build (`signoff_tile_4`) |
+| Coverage, lines and branches | 90% each | 99.9% and 99.2% | 1c141f0, same run |
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes | 919f726 |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
@@ -39,7 +40,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
-| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332, `signoff run signoff/rtu_tile.toml` (`signoff_tile_3`) |
+| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
 | Top after clock tree | setup and hold met | setup -93.2 ps, hold -7.1 ps; registers -38.4 to +78.8 ps of the mean, port registers -14.9 to +53.2 ps; 4,570 hold buffers | 2895e39 tree, `top_route_3` |
 | Top global route overflow (R12) | none in the spine | none, after 13 extra iterations; setup -106.4 ps and hold -35.5 ps after repair | e8dc519, `top_route_3` |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
@@ -51,9 +52,9 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` on `top_route_3` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.71% (21.4 of 200.1 mW) on the routed tile of `tile_route_2` and the top after its tree, placement parasitics, so an estimate | `make check-idle-power` (POWER_ESTIMATE=top) at 78e99ab |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top not measured | 3464332, `signoff_tile_3` |
-| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -868.5 ps (scan outputs in functional mode; -344 ps on functional paths), hold -20.8 ps, skew 202.3 ps at SS and 121.0 ps at FF | `make check-flat-timing` on `top_route_3` final (trial route) and `tile_route_3` |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 35 minutes with four sign-off jobs beside two flow runs | 919f726 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: every check passes except routing (2 router violations, open); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top: the first full run was cut off; structure and equiv passed after their configuration fixes, gatesim fails on the final netlist (reset from all ones), slack, routing, drc, lvs and the layout checks not reached | 3464332, `signoff_tile_3`; top at 22bbcc6, `top_route_3` |
+| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -868.5 ps (scan outputs in functional mode, since gated by `scan_en`; -344 ps on functional paths), hold -20.8 ps, skew 202.3 ps at SS and 121.0 ps at FF; an estimate after the top's tree gives 181.3 ps of skew, 123.5 ps of it among the top's own registers | `make check-flat-timing` on `top_route_3` final (trial route) and `tile_route_3`; estimate in runs/top_scan_out.rst |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top: the first full run was cut off; structure and equiv passed after their configuration fixes; gatesim failed on the final netlist in the reset test, from a bench error since corrected (24 of 24 on a scratch netlist after the tree); slack, routing, drc, lvs and the layout checks not reached | f2fa7c1, `signoff_tile_4`; top at 22bbcc6, `top_route_3`, and runs/top_scan_out.rst |
 
 Open items are listed in `signoff/pending` and in the run records.
 
