@@ -86,3 +86,11 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - each scan chain now ends on a top flop and leaves through a gate with ``scan_en``, which removes the functional
        ``scan_out`` paths; the gate-level reset failure came from the bench counting shift cycles as reset edges; the
        top's own registers already spread over 123 ps after the tree, which is most of the skew across the hierarchy
+   * - ``tile_route_4.rst``
+     - ``rtu_tile``
+     - a clean rebuild repeats the tile and its sign-off figures; the route repair stops on a pin without access
+       that it never touched, and a retry disturbs hundreds of wires, so the two violations stay
+   * - ``top_route_4.rst``
+     - ``rtu_top``
+     - with the new scan order and gates the top places and builds its tree as before, with a third fewer hold
+       buffers and fewer registers outside 30 ps, and routes globally with no overflow

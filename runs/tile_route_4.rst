@@ -41,8 +41,14 @@ touched::
 A second attempt in the same session, with that net's wires taken off as well, did not route three nets: the router
 started over on the whole tile from its guides (``Completing 60% with 8937 violations``, the figures of the first
 pass of the full route) and was stopped. The stage now warns and keeps the six-pass route as it was, so the tile's two
-violations stay open. A repair in a fresh session, with the stuck net's wires removed from the start, is the next
-thing to try.
+violations stay open.
+
+Two more trials ran on this build and were not kept. Taking off every signal net of the cells within 3 um of the two
+violations as well (593 nets) stopped on the same pin: it lies at (91.5, 96.9) um, about 40 um from the violations, on
+``msg_queue.bank_entry[41]``, a net that no trial touched. Running each attempt in a session of its own, with that net
+added to the list after the first attempt stopped, got past the pin, but the router's first pass then left 687
+violations and its second 678, at about 30 minutes a pass on seven threads, so it was stopped. Rerouting three nets
+should not leave hundreds of violations, and why the second attempt disturbs so much of the tile is not known yet.
 
 A build of the top started at this point without the tile's pass count, which then was one variable for both levels.
 The tile's route key no longer matched, and make started routing the tile again, which overwrote the route's log

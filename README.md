@@ -17,7 +17,9 @@ and GDS in its third pass on a trial route of two router passes (5,144 violation
 cut off with its machine, and every top check not passed or not reached is listed in `signoff/pending`
 (runs/top_route_3.rst). Since then the top's scan chains end on a flop behind a gate with `scan_en`, and the bench's
 reset checks no longer count shift cycles, which cleared the gatesim failure on a scratch netlist
-(runs/top_scan_out.rst). Skew across the hierarchy (202.3 ps routed, against 100 ps) comes mostly from the top's own
+(runs/top_scan_out.rst). The top rebuilt with these changes placed and built its tree as before (setup -86.3 ps and
+hold -13.5 ps after the tree, with 2,984 hold buffers against 4,570) and routed globally with no overflow; its repair
+after global route was still running at -54.2 ps when the session ended (runs/top_route_4.rst). Skew across the hierarchy (202.3 ps routed, against 100 ps) comes mostly from the top's own
 register tree, which is the next work, with the top's setup at the L1 port and the bank arbitration.
 
 ## Targets and measured results
@@ -36,13 +38,13 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes | 919f726 |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
-| Top setup at SS after placement (R13) | WNS -50 ps or better | +9.3 ps | 1aa944e RTL, `top_route_3` |
+| Top setup at SS after placement (R13) | WNS -50 ps or better | +3.5 ps | f2fa7c1, `top_route_4` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
-| Top after clock tree | setup and hold met | setup -93.2 ps, hold -7.1 ps; registers -38.4 to +78.8 ps of the mean, port registers -14.9 to +53.2 ps; 4,570 hold buffers | 2895e39 tree, `top_route_3` |
-| Top global route overflow (R12) | none in the spine | none, after 13 extra iterations; setup -106.4 ps and hold -35.5 ps after repair | e8dc519, `top_route_3` |
+| Top after clock tree | setup and hold met | setup -86.3 ps, hold -13.5 ps; registers -38.2 to +74.6 ps of the mean, port registers -14.7 to +47.9 ps; 2,984 hold buffers | f2fa7c1, `top_route_4` |
+| Top global route overflow (R12) | none in the spine | none, after 16 extra iterations (`top_route_4`, f2fa7c1, repair not finished); in `top_route_3` none after 13, with setup -106.4 ps and hold -35.5 ps after repair | f2fa7c1 and e8dc519 |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_3` (5_1_route_global) |
 | SLVT share | at most 25% per level | tile 21.1% final, top 14.8% after global route | `make check-vt-share` on `tile_route_3` and `top_route_3` |
