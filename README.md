@@ -7,7 +7,7 @@ hit. Twelve copies of one hardened tile (`rtu_tile`) hold four rays each with th
 stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray state (four 128x64), stack spill (two
 256x64), the spine that feeds the tiles, and the scheduler, L1 and triangle links.
 
-![Top after placement: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
+![Top after placement in top_route_4: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
 
 **The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in
 six router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout,
