@@ -34,6 +34,16 @@ top-route-global`` at commit f2fa7c1, which adds to ``top_route_3`` the new orde
      - none after 16 extra iterations (M2 29.9%, M6 29.8%, M7 2.3%)
 
 The tree's taps met the tiles within -21.5 to 0.0 ps at SS and -0.6 to +12.9 ps at FF behind the tiles' registers,
-with 64 delay buffers on the trunk. The repair after global route was still working on the fill port's registers
-(``u_fill_queue/port_data_q[373]``, -54.2 ps after 980 iterations) when the session's machine time ran out, so this
-pass has no figures after repair, no detailed route and no sign-off run.
+with 64 delay buffers on the trunk.
+
+The repair after global route took setup from -181.6 ps to -10.5 ps (15 endpoints left, against -106.4 ps in
+``top_route_3``), by its own log::
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+         0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -181.634 |  -140397.1 |   -24904.2 |    576
+     final   |      16 |     654 |       39 |      2 |     6 |    +0.0% |  -10.539 |  -132757.8 |      -77.2 |     15
+
+Its hold repair then went from -112.8 ps to -54.2 ps within 220 iterations and stayed there on the fill port's
+registers (``u_fill_queue/port_data_q[373]``, where hold and setup meet, as in ``top_route_3``) for more than 1,100
+more. It was still running when the session ended, so this pass has no saved global route, no detailed route and no
+sign-off run.
