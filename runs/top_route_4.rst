@@ -36,8 +36,9 @@ top-route-global`` at commit f2fa7c1, which adds to ``top_route_3`` the new orde
 The tree's taps met the tiles within -21.5 to 0.0 ps at SS and -0.6 to +12.9 ps at FF behind the tiles' registers,
 with 64 delay buffers on the trunk.
 
-The repair after global route took setup from -181.6 ps to -10.5 ps (15 endpoints left, against -106.4 ps in
-``top_route_3``), by its own log::
+The setup repair after global route took setup from -181.6 ps to -10.5 ps (15 endpoints left), by its own log.
+The hold repair comes after it and can cost setup again: ``top_route_3`` ended both at -106.4 ps, most of it on the
+fill port's hold buffers::
 
       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
          0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -181.634 |  -140397.1 |   -24904.2 |    576

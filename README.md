@@ -18,8 +18,8 @@ cut off with its machine, and every top check not passed or not reached is liste
 (runs/top_route_3.rst). Since then the top's scan chains end on a flop behind a gate with `scan_en`, and the bench's
 reset checks no longer count shift cycles, which cleared the gatesim failure on a scratch netlist
 (runs/top_scan_out.rst). The top rebuilt with these changes placed and built its tree as before (setup -86.3 ps and
-hold -13.5 ps after the tree, with 2,984 hold buffers against 4,570) and routed globally with no overflow; its repair
-after global route took setup to -10.5 ps (from -106.4 ps in the pass before) and was still repairing hold at -54.2 ps on
+hold -13.5 ps after the tree, with 2,984 hold buffers against 4,570) and routed globally with no overflow; its setup
+repair after global route reached -10.5 ps, and its hold repair, which can cost setup again, was still at -54.2 ps on
 the fill port when the session ended (runs/top_route_4.rst). Skew across the hierarchy (202.3 ps routed, against 100 ps) comes mostly from the top's own
 register tree, which is the next work, with the top's setup at the L1 port and the bank arbitration.
 
