@@ -29,4 +29,4 @@ signoff_top_1,rtu_top,signoff (22bbcc6 configuration; top_route_3 final),,,,,,,,
 flat_timing_1,both,check-flat-timing (tile_route_3 and top_route_3 final),-868.5,,-20.8,,,,,,,scan_out in functional mode worst; functional paths to -344 ps; skew 202.3 ps at SS and 121.0 ps at FF; scan shift intact on the routed top
 tile_route_4,rtu_tile,6_final (six router passes; route repair stopped on DRT-1231),18.7,0,7.9,0,2,62.8,67279,9189,123,rebuilt from a clean checkout at 902b6f5; placement tree and global route repeat to 0.1 ps; router passes 23289/4326/3290/177/69/2 at twelve threads
 signoff_tile_4,rtu_tile,signoff (f2fa7c1 build of tile_route_4),5.3,0,1.9,,0,63.2,67279,9189,46,SIGNOFF OPEN with routing alone open (the same 2 M3 violations); 25 checks pass; figures equal runs/signoff.csv
-top_route_4,rtu_top,5_1_route_global (hold repair not finished),-10.5,,-54.2,0,,,,,,f2fa7c1; setup after repair and hold where its repair stalled (before repair -270.1 and -112.8); tree -86.3/-13.5 ps with 2984 hold buffers; registers -38.2 to +74.6 ps of the mean; repair at -54.2 ps when stopped
+top_route_4,rtu_top,5_1_route_global (hold repair not finished),-10.5,,-54.2,0,,,,,,f2fa7c1; setup after the setup repair and hold where the hold repair stalled (before repair -270.1 and -112.8); tree -86.3/-13.5 ps with 2984 hold buffers; registers -38.2 to +74.6 ps of the mean; repair at -54.2 ps when stopped
