@@ -1,7 +1,6 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/vt.tcl
 source $project_dir/flow/rtu_top/setup.tcl
-set clock_tree_built 1
 load_stage 4_1_cts $top_macros
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -22,6 +21,23 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ne ""} {
 pin_access
 global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose {*}$congestion_options
 estimate_parasitics -global_routing
+
+# PORT BUDGETS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. Read
+# with the stage, before any parasitics, it picked a register that was 47 ps after the mean at SS and 76 ps before it
+# at FF once the wires were estimated, and hold and setup then met on the fill port's registers (top_route_4). So the
+# stage is loaded without the tree's latencies, and the constraints are read again here. The clock is propagated
+# before the wires are estimated, since the estimate leaves out the nets of an ideal clock.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+lassign [::clock_arrival::measure clk] name arrivals means
+foreach {label pin} [array get ::clock_arrival::chosen] {
+    set arrival [dict get $arrivals $pin]
+    puts [format "port budgets from %s at %.1f ps slow, %.1f ps fast, mean %.1f ps slow, %.1f ps fast" $label \
+        [expr {[dict get $arrival slow] * 1e12}] [expr {[dict get $arrival fast] * 1e12}] \
+        [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
+}
 report_stage 5_1_route_global.before_repair
 
 # TIMING REPAIR
@@ -31,7 +47,8 @@ repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
 set_opt_config -disable_buffer_pruning true
-if {[catch {repair_timing -hold -verbose -hold_margin 5 -max_buffer_percent 10} message]} {
+# Repair is bounded, because a register whose hold and setup meet holds it at one slack for ever (top_route_4).
+if {[catch {repair_timing -hold -verbose -hold_margin 5 -max_buffer_percent 10 -max_iterations 400} message]} {
     utl::warn FLW 35 "hold repair stopped: $message"
 }
 reset_opt_config -disable_buffer_pruning
