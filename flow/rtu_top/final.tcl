@@ -1,7 +1,13 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/rtu_top/setup.tcl
-set clock_tree_built 1
 load_stage 5_2_route $top_macros
+
+# The constraints are read again once the wires are estimated, so that the port budgets count from the register
+# nearest the mean clock arrival with its wires, as in the global route stage.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 
 set picture_width 1000
