@@ -18,9 +18,40 @@ foreach bterm [$block getBTerms] {
 # Taps have no pins and are left out.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
 
+# SCAN ENABLE NETS
+# The nets that scan_en reaches through buffers. An AND gate whose other input is one of them passes the chain while
+# scan_en is high, as at the top's scan_out ports.
+set scan_enable_nets [dict create]
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable ne "NULL"} {
+    set pending [list [$scan_enable getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $scan_enable_nets [$net getName]]} continue
+        dict set scan_enable_nets [$net getName] 1
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
+                lappend pending [[[$pin getInst] findITerm Y] getNet]
+            }
+        }
+    }
+}
+
+proc gated_by_scan_enable {inst pin} {
+    global scan_enable_nets
+    foreach other [$inst getITerms] {
+        if {$other eq $pin || ![$other isInputSignal]} continue
+        set net [$other getNet]
+        if {$net eq "NULL" || ![dict exists $scan_enable_nets [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # CHAIN TRACE
-# Returns every chain stop that a net reaches through buffers and inverters, each as {kind object inversions}: a scan
-# flop's SI, a tile's scan_in, a lockup latch's D or a scan_out port.
+# Returns every chain stop that a net reaches through buffers, inverters and scan_en gates, each as
+# {kind object inversions}: a scan flop's SI, a tile's scan_in, a lockup latch's D or a scan_out port.
 proc chain_stops {net inversions depth} {
     set stops {}
     foreach pin [$net getITerms] {
@@ -34,7 +65,8 @@ proc chain_stops {net inversions depth} {
             lappend stops [list tile $pin $inversions]
         } elseif {[string match DLL* $name] && $mterm eq "D"} {
             lappend stops [list latch $inst $inversions]
-        } elseif {$depth < 16 && [$pin isInputSignal] && [regexp {^(BUF|HB|INV)} $name]} {
+        } elseif {$depth < 16 && [$pin isInputSignal] && ([regexp {^(BUF|HB|INV)} $name] ||
+                ([regexp {^AND2} $name] && [gated_by_scan_enable $inst $pin]))} {
             set through [expr {[string match INV* $name] ? $inversions + 1 : $inversions}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
