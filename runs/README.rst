@@ -94,3 +94,8 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_top``
      - with the new scan order and gates the top places and builds its tree as before, with a third fewer hold
        buffers and fewer registers outside 30 ps, and routes globally with no overflow
+   * - ``top_route_5.rst``
+     - ``rtu_top``
+     - read with the routed clock wires, the port budgets leave the L1 fill port short at both corners, since its
+       registers are clocked early at SS and late at FF; the top reaches GDS on a two-pass trial route and its first
+       sign-off run that reaches every group, in which functional-mode timing of the scan inputs is the worst setup

@@ -30,3 +30,8 @@ flat_timing_1,both,check-flat-timing (tile_route_3 and top_route_3 final),-868.5
 tile_route_4,rtu_tile,6_final (six router passes; route repair stopped on DRT-1231),18.7,0,7.9,0,2,62.8,67279,9189,123,rebuilt from a clean checkout at 902b6f5; placement tree and global route repeat to 0.1 ps; router passes 23289/4326/3290/177/69/2 at twelve threads
 signoff_tile_4,rtu_tile,signoff (f2fa7c1 build of tile_route_4),5.3,0,1.9,,0,63.2,67279,9189,46,SIGNOFF OPEN with routing alone open (the same 2 M3 violations); 25 checks pass; figures equal runs/signoff.csv
 top_route_4,rtu_top,5_1_route_global (hold repair not finished),-10.5,,-54.2,0,,,,,,f2fa7c1; setup after the setup repair and hold where the hold repair stalled (before repair -270.1 and -112.8); tree -86.3/-13.5 ps with 2984 hold buffers; registers -38.2 to +74.6 ps of the mean; repair at -54.2 ps when stopped
+top_route_5,rtu_top,5_1_route_global,-164.8,-3526.4,-45.0,0,,65,,209307,75,add5d47 on the 4_1_cts of top_route_4; port budgets read again after global route (reference at the mean: 1033.0 ps SS and 653.5 ps FF); before repair -534.0/-61.8; setup repair to -118.4; hold repair one pass to -26.0 with 66 buffers; no overflow after 14 extra iterations
+top_route_5_final,rtu_top,6_final (trial route of two router passes),-87.1,-5431.6,-67.5,0,5461,65,,209307,62,54bc25b; router 36643 then 5461 violations in 53 min at twelve threads; final report on placement estimates; GDS with the twelve tiles merged; SLVT 14.97%
+flat_timing_2,both,check-flat-timing (tile_route_4 and top_route_5 final),-1483.4,-17806.0,-56.6,,,,,,,scan_in and lockup latches into SI pins timed in functional mode worst; functional paths to -137.3 ps; hold on the L1 fill port; skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 across tile boundaries)
+idle_routed_1,both,check-idle-power (tile_route_4 and top_route_5 final),,,,,,,,,25,both levels routed and extracted; idle 22.187 mW against load 203.417 mW (10.91%); passes the 15% bar
+signoff_top_2,rtu_top,signoff (54bc25b; top_route_5 final),-393.3,,-37.8,,,,,,,first top run to reach every group; 14 groups pass incl. gatesim 24/24; size lvs electrical slack drc open; routing macros clocks power ir not reported when recorded; verdict FAIL on two stale pending rows (gatesim antenna) now removed

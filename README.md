@@ -12,16 +12,13 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 **The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in
 six router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout,
 with the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on
-2 router violations that the route repair stage has not cleared yet (runs/tile_route_4.rst). The top reached final
-and GDS in its third pass on a trial route of two router passes (5,144 violations left). Its first full sign-off run was
-cut off with its machine, and every top check not passed or not reached is listed in `signoff/pending`
-(runs/top_route_3.rst). Since then the top's scan chains end on a flop behind a gate with `scan_en`, and the bench's
-reset checks no longer count shift cycles, which cleared the gatesim failure on a scratch netlist
-(runs/top_scan_out.rst). The top rebuilt with these changes placed and built its tree as before (setup -86.3 ps and
-hold -13.5 ps after the tree, with 2,984 hold buffers against 4,570) and routed globally with no overflow; its setup
-repair after global route reached -10.5 ps, and its hold repair, which can cost setup again, was still at -54.2 ps on
-the fill port when the session ended (runs/top_route_4.rst). Skew across the hierarchy (202.3 ps routed, against 100 ps) comes mostly from the top's own
-register tree, which is the next work, with the top's setup at the L1 port and the bank arbitration.
+2 router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass took
+the current flow through global route, a trial route of two router passes (5,461 violations left), final, GDS and its
+first complete `signoff run` (runs/top_route_5.rst). Its global route now reads the port budgets with the routed
+clock wires, which shows the west ports short: the L1 fill port's registers are clocked early at SS and late at FF,
+so hold and setup meet there. Gatesim, scan shift through all 16 chains, the idle ratio (10.91%) and the SLVT share
+pass on the routed levels. Skew across the hierarchy (213.6 ps at SS against 100 ps), the top's clock insertion delay
+behind the port budgets, and functional-mode timing of the scan inputs are the next work.
 
 ## Targets and measured results
 
@@ -45,19 +42,19 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
 | Top after clock tree | setup and hold met | setup -86.3 ps, hold -13.5 ps; registers -38.2 to +74.6 ps of the mean, port registers -14.7 to +47.9 ps; 2,984 hold buffers | f2fa7c1, `top_route_4` |
-| Top global route overflow (R12) | none in the spine | none, after 16 extra iterations (`top_route_4`, f2fa7c1, repair not finished); in `top_route_3` none after 13, with setup -106.4 ps and hold -35.5 ps after repair | f2fa7c1 and e8dc519 |
+| Top global route overflow (R12) | none in the spine | none, after 14 extra iterations; setup -164.8 ps and hold -45.0 ps after repair, with the port budgets read from the routed clock wires | add5d47, `top_route_5` |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
-| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_3` (5_1_route_global) |
-| SLVT share | at most 25% per level | tile 21.1% final, top 14.8% after global route | `make check-vt-share` on `tile_route_3` and `top_route_3` |
+| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_5` (6_final) |
+| SLVT share | at most 25% per level | tile 21.06%, top 14.97%, both final | `make check-vt-share` on `tile_route_4` and `top_route_5` |
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
-| Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 67,983 cells synthesized (open) | 1aa944e, `top_route_3` |
+| Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 58,241 cells at the size check, buffers and ties aside; 67,983 synthesized (open) | f2fa7c1 synthesis, `signoff run` on `top_route_5` |
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
-| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` on `top_route_3` final |
-| Idle power, standard cells, every tile drained | at most 15% of full load | 10.71% (21.4 of 200.1 mW) on the routed tile of `tile_route_2` and the top after its tree, placement parasitics, so an estimate | `make check-idle-power` (POWER_ESTIMATE=top) at 78e99ab |
+| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
+| Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top not measured | 3464332, `signoff_tile_3` |
-| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -868.5 ps (scan outputs in functional mode, since gated by `scan_en`; -344 ps on functional paths), hold -20.8 ps, skew 202.3 ps at SS and 121.0 ps at FF; an estimate after the top's tree gives 181.3 ps of skew, 123.5 ps of it among the top's own registers | `make check-flat-timing` on `top_route_3` final (trial route) and `tile_route_3`; estimate in runs/top_scan_out.rst |
+| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -1483.4 ps (scan inputs into `SI` pins, timed in functional mode; functional paths to -137.3 ps), hold -56.6 ps on the L1 fill port, skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 ps across tile boundaries) | `make check-flat-timing` on `top_route_5` final (trial route) and `tile_route_4` (`flat_timing_2`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top: the first full run was cut off; structure and equiv passed after their configuration fixes; gatesim failed on the final netlist in the reset test, from a bench error since corrected (24 of 24 on a scratch netlist after the tree); slack, routing, drc, lvs and the layout checks not reached | f2fa7c1, `signoff_tile_4`; top at 22bbcc6, `top_route_3`, and runs/top_scan_out.rst |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach every group: 14 groups pass (gatesim 24 of 24 and antenna among them), size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port) and drc (11 of 14 items) open; routing, clocks, power and ir had not reported when this was written | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5` (runs/top_route_5.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
