@@ -98,4 +98,4 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_top``
      - read with the routed clock wires, the port budgets leave the L1 fill port short at both corners, since its
        registers are clocked early at SS and late at FF; the top reaches GDS on a two-pass trial route and its first
-       sign-off run that reaches every group, in which functional-mode timing of the scan inputs is the worst setup
+       sign-off run to reach timing, lvs and drc, in which functional-mode timing of the scan inputs is the worst setup

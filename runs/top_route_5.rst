@@ -133,7 +133,7 @@ Sign-off
 --------
 
 ``signoff run signoff/rtu_top.toml -j 10 --record`` ran on this build from 13:44, beside the own checks and a CI dry
-run. It is the top's first run that reached every group. What each check gave:
+run. It is the top's first run to reach timing, lvs and drc. What each check gave:
 
 .. list-table::
    :header-rows: 1
