@@ -150,6 +150,9 @@ run. It is the top's first run to reach timing, lvs and drc. What each check gav
    * - antenna
      - passes (the kit has no antenna rules)
      - the same; row removed
+   * - power
+     - passes
+     - the same; row removed
    * - size
      - open: 58,241 cells against 48,000
      - listed since the first synthesis
@@ -172,9 +175,9 @@ run. It is the top's first run to reach timing, lvs and drc. What each check gav
        (100) and V4 spacing (50), most of them within 10 um of the west edge at y = 183 to 196 um
      - the trial route's violations beside the L1 pins
 
-The groups routing, macros, clocks, power and ir had not reported when this record was written, 2 h 20 min into the
-run, which was then still timing its exceptions at SS. Its verdict can only be FAIL, since two pending rows (gatesim
-and antenna) had nothing left to fail and are removed now.
+The groups routing, macros, clocks and ir had not reported when this record was written, 2 h 45 min into the run,
+which was then still timing its exceptions. Its verdict can only be FAIL, since three pending rows (gatesim, antenna
+and power) had nothing left to fail and are removed now.
 
 Tile route repair trial
 -----------------------
