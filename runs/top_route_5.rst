@@ -170,14 +170,22 @@ run. It is the top's first run to reach timing, lvs and drc. What each check gav
      - the worst setup paths are lockup latches and ``scan_in`` ports into ``SI`` pins, which the functional mode times
        although ``scan_en`` is held low; hold at FF is the L1 fill port; hold at SS is the tile's ``msg_data`` into
        the row's ``buffer_q``
+   * - clocks
+     - open: port skew 99.1 ps at SS against 50 ps (``u_fill_queue/port_data_q[406]``, 980.2 ps against a mean of
+       881.2 ps; 99 of 1,285 port registers over), 72.8 ps at TT and 60.4 ps at FF; clock slew 153.6 ps at TT against
+       60 ps on 4,396 of 16,803 clock pins
+     - with extracted wires the fill port's registers are late at every corner, where the global route's estimate
+       had them early at SS; the slew is on the leaf nets, not yet traced
+   * - exceptions, constrained, sdc, macros
+     - pass
+     -
    * - drc
      - open: 11 of 14 items fail on the 660 windows that the deck drew, among them M4 spacing (132 and 152), M4 bends
        (100) and V4 spacing (50), most of them within 10 um of the west edge at y = 183 to 196 um
      - the trial route's violations beside the L1 pins
 
-The groups routing, macros, clocks and ir had not reported when this record was written, 2 h 45 min into the run,
-which was then still timing its exceptions. Its verdict can only be FAIL, since three pending rows (gatesim, antenna
-and power) had nothing left to fail and are removed now.
+The groups routing and ir had not reported when this record was written, 3 h 25 min into the run. Its verdict can
+only be FAIL, since three pending rows (gatesim, antenna and power) had nothing left to fail and are removed now.
 
 Tile route repair trial
 -----------------------
