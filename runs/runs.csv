@@ -34,4 +34,4 @@ top_route_5,rtu_top,5_1_route_global,-164.8,-3526.4,-45.0,0,,65,,209307,75,add5d
 top_route_5_final,rtu_top,6_final (trial route of two router passes),-87.1,-5431.6,-67.5,0,5461,65,,209307,62,54bc25b; router 36643 then 5461 violations in 53 min at twelve threads; final report on placement estimates; GDS with the twelve tiles merged; SLVT 14.97%
 flat_timing_2,both,check-flat-timing (tile_route_4 and top_route_5 final),-1483.4,-17806.0,-56.6,,,,,,,scan_in and lockup latches into SI pins timed in functional mode worst; functional paths to -137.3 ps; hold on the L1 fill port; skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 across tile boundaries)
 idle_routed_1,both,check-idle-power (tile_route_4 and top_route_5 final),,,,,,,,,25,both levels routed and extracted; idle 22.187 mW against load 203.417 mW (10.91%); passes the 15% bar
-signoff_top_2,rtu_top,signoff (54bc25b; top_route_5 final),-393.3,,-37.8,,,,,,,first top run to reach timing lvs and drc; 19 groups pass incl. gatesim 24/24 and power; size lvs electrical slack clocks drc open; routing ir not reported when recorded; verdict FAIL on three stale pending rows (gatesim antenna power) now removed
+signoff_top_2,rtu_top,signoff (54bc25b; top_route_5 final),-393.3,,-37.8,,,,,,,first top run to reach timing lvs and drc; 19 groups pass incl. gatesim 24/24 and power; size lvs electrical slack clocks ir (2.47%) drc open; routing not reported when recorded; verdict FAIL on three stale pending rows (gatesim antenna power) now removed

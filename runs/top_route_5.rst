@@ -179,12 +179,16 @@ run. It is the top's first run to reach timing, lvs and drc. What each check gav
    * - exceptions, constrained, sdc, macros
      - pass
      -
+   * - ir
+     - open: static drop 2.47% on VDD (17.3 mV) and 1.97% on VSS against the top's 1.5% share
+     - worst at the ray-state SRAMs at the east edge (``u_ray_state/g_macro_1__u_sram`` at x = 949.5 um), the
+       first measurement of the top's grid with its bump sources; not yet traced further
    * - drc
      - open: 11 of 14 items fail on the 660 windows that the deck drew, among them M4 spacing (132 and 152), M4 bends
        (100) and V4 spacing (50), most of them within 10 um of the west edge at y = 183 to 196 um
      - the trial route's violations beside the L1 pins
 
-The groups routing and ir had not reported when this record was written, 3 h 25 min into the run. Its verdict can
+The routing group had not reported when this record was written, 4 h into the run. Its verdict can
 only be FAIL, since three pending rows (gatesim, antenna and power) had nothing left to fail and are removed now.
 
 Tile route repair trial

@@ -51,10 +51,10 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
-| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top not measured | 3464332, `signoff_tile_3` |
+| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS, worst at the east end's ray-state SRAMs (open) | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5` |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -1483.4 ps (scan inputs into `SI` pins, timed in functional mode; functional paths to -137.3 ps), hold -56.6 ps on the L1 fill port, skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 ps across tile boundaries) | `make check-flat-timing` on `top_route_5` final (trial route) and `tile_route_4` (`flat_timing_2`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew) and drc (11 of 14 items) open; routing and ir had not reported when this was written | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5` (runs/top_route_5.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing had not reported when this was written | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5` (runs/top_route_5.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
