@@ -317,7 +317,8 @@ ci: model-test lint units unit-tile unit-top function ci-flow ci-early
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own scripts. Every step runs,
 # and the target fails if any of them failed.
-OWN_CHECKS := check-scan-tile check-scan-top check-scan-selftest check-xprop check-xprop-selftest check-flat-timing \
+OWN_CHECKS := check-scan-tile check-scan-top check-scan-selftest check-scan-enable check-scan-enable-selftest \
+	check-xprop check-xprop-selftest check-flat-timing \
 	check-vt-share check-floorplan-figures check-figures-selftest check-idle-power check-idle-power-selftest
 
 .PHONY: signoff

@@ -1,5 +1,5 @@
-.PHONY: check-scan-tile check-scan-top check-scan-selftest check-xprop check-xprop-tile check-xprop-top \
-	check-xprop-selftest
+.PHONY: check-scan-tile check-scan-top check-scan-selftest check-scan-enable check-scan-enable-tile \
+	check-scan-enable-top check-scan-enable-selftest check-xprop check-xprop-tile check-xprop-top check-xprop-selftest
 
 # SCAN SHIFT
 # Every chain is shifted in a Verilator simulation of the netlist written from the database, with the cells taken
@@ -34,6 +34,48 @@ check-scan-selftest:
 	$(call scan_fault,swap,^FAIL chain 0: ends at scan_out\[1\])
 	$(call scan_fault,scan_enable,^FAIL chain 2: database)
 	@echo "SCAN SELFTEST PASS: both faults caught"
+
+# SCAN ENABLE
+# The functional mode's false paths to every SI pin and to the tiles' scan_in pins hold only while each scan flop's SE
+# follows scan_en through buffers, and while the scan_in ports reach nothing but SI and the tiles' scan_in pins. The
+# check proves both on the database. The top takes about a minute and 4 GB.
+SCAN_ENABLE_RUN := openroad -no_init -no_splash -exit checks/scan_enable/check.tcl
+
+# $(1) design, $(2) database, $(3) output folder.
+define scan_enable_check
+	@mkdir -p $(3)
+	SCAN_ENABLE_DESIGN=$(1) SCAN_ENABLE_DB=$(2) $(SCAN_ENABLE_RUN) 2>&1 | tee $(3)/check.log
+	grep -q "^SCAN ENABLE $(1) PASS:" $(3)/check.log
+endef
+
+check-scan-enable: check-scan-enable-tile check-scan-enable-top
+
+check-scan-enable-tile:
+	$(call scan_enable_check,rtu_tile,$(SCAN_TILE_DB),build/checks/scan_enable_tile)
+
+check-scan-enable-top:
+	$(call scan_enable_check,rtu_top,$(SCAN_TOP_DB),build/checks/scan_enable_top)
+
+# Each fault goes into a copy of the tile database, and the check must fail with the line that the fault names.
+# $(1) fault.
+define scan_enable_fault
+	@mkdir -p build/checks/scan_enable_selftest
+	SCAN_ENABLE_FAULT=$(1) SCAN_ENABLE_FAULT_SOURCE=$(SCAN_TILE_DB) \
+		SCAN_ENABLE_FAULT_DB=build/checks/scan_enable_selftest/$(1).odb \
+		openroad -no_init -no_splash -exit checks/scan_enable/faults.tcl > build/checks/scan_enable_selftest/$(1).log 2>&1
+	! SCAN_ENABLE_DESIGN=rtu_tile SCAN_ENABLE_DB=build/checks/scan_enable_selftest/$(1).odb $(SCAN_ENABLE_RUN) \
+		> build/checks/scan_enable_selftest/$(1).check.log 2>&1
+	grep "^SCAN ENABLE rtu_tile FAIL:" build/checks/scan_enable_selftest/$(1).check.log
+	expected="$$(sed -n 's/^expect: //p' build/checks/scan_enable_selftest/$(1).log)"; test -n "$$expected"; \
+		grep -F "$$expected" build/checks/scan_enable_selftest/$(1).check.log
+endef
+
+check-scan-enable-selftest:
+	$(call scan_enable_fault,scan_enable)
+	$(call scan_enable_fault,clock_gate)
+	$(call scan_enable_fault,scan_in_load)
+	$(call scan_enable_fault,scan_data)
+	@echo "SCAN ENABLE SELFTEST PASS: all four faults caught"
 
 # X PROPAGATION
 # Icarus starts every register unknown. After the specification's reset, no control output may be. Icarus 13 does

@@ -43,12 +43,17 @@ if {$mode eq "flow"} {
 }
 # For the same reason the shift paths into SI and out of the chains' ends are timed for hold alone in the flow.
 # Sign-off times their setup in shift mode, at 10 ns.
-if {$mode eq "flow"} {
-    set scan_data_pins [get_pins -quiet -hierarchical */SI]
-    if {[llength $scan_data_pins]} {
-        set_false_path -setup -to $scan_data_pins
-        set_false_path -setup -to [get_ports scan_out*]
-    }
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {$mode eq "flow" && [llength $scan_data_pins]} {
+    set_false_path -setup -to $scan_data_pins
+    set_false_path -setup -to [get_ports scan_out*]
+}
+# In functional mode the timer still checks setup into SI, since it ignores the SE condition of those checks. Every
+# SE pin and every tile's scan_en is buffered from scan_en, which is held low here, so SI and the tiles' scan_in
+# pins are never captured. Their setup is false here (proof: make check-scan-enable) and their hold stays timed.
+if {$mode eq "func" && [llength $scan_data_pins]} {
+    set tile_scan_pins [get_pins -quiet -hierarchical */scan_in* -filter "is_hierarchical == 0"]
+    set_false_path -setup -to [concat $scan_data_pins $tile_scan_pins]
 }
 
 # DRIVERS AND LOADS

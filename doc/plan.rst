@@ -450,7 +450,12 @@ Each level has one constraint file, read in three ways:
      - free, shift setup not timed
 
 The flow leaves ``scan_en`` free so that the shift paths through ``SI`` get hold repair. It times neither the setup from
-``scan_en`` nor the setup into ``SI`` and ``scan_out``, which sign-off times in shift mode at 10 ns. Both levels have 30
+``scan_en`` nor the setup into ``SI`` and ``scan_out``, which sign-off times in shift mode at 10 ns. In ``func`` the timer
+would still check setup into ``SI`` and into the tiles' ``scan_in`` pins, because it ignores the ``SE`` condition on
+those checks, and the scan wires from the lockup latches miss 1 ns by far. That setup is declared false in ``func``
+as well, and its hold stays timed. ``make check-scan-enable`` proves the exception on both routed databases: every scan
+flop's ``SE`` and every tile's ``scan_en`` is buffered from ``scan_en``, and the ``scan_in`` ports reach only ``SI``
+pins, so ``SI`` is never captured while ``scan_en`` is low. Both levels have 30
 ps of setup and 8 ps of hold uncertainty and 5% early and late derates on cells and nets. The SRAMs, which have only a
 typical view, are derated by 10%. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF.
 Input and output delays count from the mean clock arrival at the registers (``at_mean_arrival``), with minimum delays of

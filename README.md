@@ -48,6 +48,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | SLVT share | at most 25% per level | tile 21.06%, top 14.97%, both final | `make check-vt-share` on `tile_route_4` and `top_route_5` |
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
 | Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 58,241 cells at the size check, buffers and ties aside; 67,983 synthesized (open) | f2fa7c1 synthesis, `signoff run` on `top_route_5` |
+| Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,755 of 16,755 scan flops, 1,624 clock gates and 12 tiles; 16,803 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_4` and `top_route_5` final |
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
@@ -79,7 +80,7 @@ levels.
 Other targets: `make model` (tests and case regeneration), `make bench`, one target per flow stage (`make tile-synth`
 ... `tile-place`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, and the same
 `top-` stages, `top-views` included), `make check-tile`, `make check-top`, and the project's own checks (`check-scan-tile`, `check-scan-top`,
-`check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
+`check-scan-enable`, `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
 runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
 `TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
