@@ -372,7 +372,10 @@ east end with their pins facing the east-end logic. An 8.64 um gap between the t
      - Pins
      - Layers
    * - North, over the east end
-     - ``sched_*``, ``clk``, ``rst_n``
+     - ``sched_*``, ``rst_n``
+     - M5, M7
+   * - North, over the channel nearest the die's middle
+     - ``clk``
      - M5, M7
    * - West, 200 um centred on the spine
      - ``l1_*``
@@ -408,21 +411,28 @@ The tile's tree is the tree builder's own, with its wires estimated on M5 and th
 built, so that the spine budgets count from the registers' mean clock arrival. Its insertion delay appears in the
 tile's slow view as the clock pin's ``max_clock_tree_path``.
 
-The top's tree is built in five branches from the clock pin. One reaches the twelve tile gates, and each of the
-others a quarter of the top's registers, counted from west to east. A single tree over the whole die fed a cluster at
-the west end from a branch point 450 um away, so each quarter gets a tree of its own. Buffers are then added ahead of
-the earlier branches' roots until the mean clock arrival at the tiles' registers (the tile pin plus the insertion
-delay of the tile's slow view) and at each quarter's registers agree within about 12 ps, half of what one such buffer
-adds.
+The top's clock pin stands on the north edge over the channel between the third and fourth north tiles, the channel
+nearest the die's middle. Its wire drops down the channel, which holds no cells, to a buffer at the channel's foot,
+which drives the root of a trunk in the middle of the spine. The trunk is an H-tree of ``BUFx12f`` along the spine
+with eight taps at equal spacing, repeated about every 80 um, so every tap sees the same buffers and wire at every
+corner. Each tile gate hangs on the tap nearest its tile's ``clk`` pin.
 
-The tree builder gives the top's own ``ICGx1`` gates a shallow tree of their own, about 400 ps ahead of the registers,
-which would take that time from every enable path. Each gate is joined instead to the net that feeds the nearest leaf
-buffer of the register tree, and the gates' own tree is removed. A gate is then clocked one leaf buffer ahead of the
-registers beside it, and the registers behind it follow by the gate and its tree less that buffer.
+The top's own registers hang on the taps too, each on the nearest one behind a root buffer of its own, and the tree
+builder builds a tree behind each tap root. Synthesis gives each register enable one ``ICGx1`` with up to a few
+hundred registers behind it, so each gate is cloned instead: one clone for every cluster of at most 16 of its
+registers within 30 um, an ``ICGx4`` for up to eight registers and an ``ICGx5`` above, and the clones are the tree's
+sinks. Every clone has the same clock pin load, whatever its drive, and the weaker ``ICGx1`` and ``ICGx2`` left a
+quarter of the clock pins over the 60 ps slew limit at TT once routed. An ungated register gets a ``BUFx4`` at its
+leaf, so every register sits one stage behind a balanced leaf.
 
-The SRAM clock pins are taken off the clock net before the tree is built. Each then gets a leaf buffer of its own
-beside the nearest leaf buffer of the register tree, fed from the same net, so that an SRAM is clocked with the
-registers around it and adds only a short stub to the tree.
+Buffers are then added ahead of each tap's root until the mean clock arrival at its registers meets that at the
+tiles' registers (the tile pin plus the insertion delay of the tile's slow view), at both corners. A clone whose
+registers are more than 25 ps early gets a delay buffer at its clock pin. A last trim brings every register within
+40 ps of the mean arrival of the top's registers at both corners, and the port registers within 15 ps, with a
+``BUFx4`` for each early group and by moving a late register one buffer up its tree.
+
+The SRAM clock pins are taken off the clock net before the tree is built. Each then gets a buffer of its own beside
+the nearest clone or register buffer, fed from the same net, so that an SRAM is clocked with the registers around it.
 
 Constraints and budgets
 -----------------------

@@ -90,8 +90,10 @@ proc clusters {pins limit span_limit} {
         [clusters [lmap point [lrange $sorted $half end] {lindex $point 2}] $limit $span_limit]]
 }
 
+# Every clone has the same clock pin load, whatever its drive. ICGx1 and ICGx2 left a quarter of the clock pins over
+# the 60 ps slew limit at TT once routed (top_route_5).
 proc gate_master {loads} {
-    return [expr {$loads <= 8 ? "ICGx1_ASAP7_75t_R" : "ICGx2_ASAP7_75t_R"}]
+    return [expr {$loads <= 8 ? "ICGx4_ASAP7_75t_R" : "ICGx5_ASAP7_75t_R"}]
 }
 
 set top_gates {}
@@ -190,36 +192,16 @@ proc trunk_arm {net name x0 x1 count} {
     return $net
 }
 
-# The wire from the clock pin on the north edge runs down the east end, clear of the SRAMs, to the spine and along
-# it to the middle, repeated like the arms.
+# The clock pin sits on the north edge over the channel nearest the die's middle. Its wire runs down the channel,
+# which holds no cells, to a buffer at the channel's foot, and that buffer drives the trunk's root along the spine.
 set center [expr {$die_width / 2}]
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set port_y [ord::dbu_to_microns [$port_box yMin]]
-set east_x [expr {$die_width - 52.0}]
-set path [list [list $port_x [expr {$port_y - 2.0}]] [list $east_x [expr {$port_y - 2.0}]] [list $east_x $spine_y] \
-    [list $center $spine_y]]
-set length 0.0
-foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-}
-set count [expr {int(ceil($length / 80.0))}]
-set feed $clock_net
-for {set index 1} {$index < $count} {incr index} {
-    set remaining [expr {$length * $index / $count}]
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-        if {$remaining <= $leg} break
-        set remaining [expr {$remaining - $leg}]
-    }
-    set fraction [expr {$remaining / $leg}]
-    set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]
-    set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
-    set buffer [place_new clock_feed_$index $trunk_master [free_x $x $y] $y]
-    [$buffer findITerm A] connect $feed
-    set feed [new_clock_net clock_feed_net_$index]
-    [$buffer findITerm Y] connect $feed
-}
+set feed_buffer [place_new clock_feed_1 $trunk_master [free_x $port_x [expr {$north_bottom - 1.0}]] \
+    [expr {$north_bottom - 1.0}]]
+[$feed_buffer findITerm A] connect $clock_net
+set feed [new_clock_net clock_feed_net_1]
+[$feed_buffer findITerm Y] connect $feed
 set root [place_new clock_trunk_root $trunk_master $center $spine_y]
 [$root findITerm A] connect $feed
 set level_nets [list [new_clock_net clock_trunk_net]]
@@ -299,7 +281,9 @@ clock_tree_synthesis -clk_nets [lmap root $tap_roots {[[$root findITerm Y] getNe
 set_propagated_clock [all_clocks]
 
 # UNGATED REGISTERS
-# A register without a gate gets a buffer at its leaf, so that it too sits one stage behind the leaf.
+# A register without a gate gets a buffer at its leaf, so that it too sits one stage behind the leaf. The registers
+# of one leaf share a buffer by the clusters of the clones, because a sparse leaf spread one buffer's registers over
+# 90 by 50 um and left them at up to 149 ps of clock slew.
 set groups [dict create]
 foreach name [dict keys $register_tap] {
     if {[string match clock_gate_* $name]} continue
@@ -307,19 +291,21 @@ foreach name [dict keys $register_tap] {
     dict lappend groups [[$clock_pin getNet] getName] $clock_pin
 }
 set free_buffers 0
-dict for {leaf_name pins} $groups {
-    set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
-    set ys [lmap pin $pins {lindex [pin_center $pin] 1}]
-    set buffer [place_new clock_free_$free_buffers BUFx4_ASAP7_75t_R \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set net [new_clock_net clock_free_net_$free_buffers]
-    [$buffer findITerm A] connect [$block findNet $leaf_name]
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
+dict for {leaf_name leaf_pins} $groups {
+    foreach pins [clusters $leaf_pins 16 30.0] {
+        set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
+        set ys [lmap pin $pins {lindex [pin_center $pin] 1}]
+        set buffer [place_new clock_free_$free_buffers BUFx4_ASAP7_75t_R \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set net [new_clock_net clock_free_net_$free_buffers]
+        [$buffer findITerm A] connect [$block findNet $leaf_name]
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        incr free_buffers
     }
-    incr free_buffers
 }
 puts "tree: $free_buffers buffers for ungated registers at the leaves"
 estimate_parasitics -placement
@@ -492,10 +478,11 @@ for {set round 0} {$round < 2} {incr round} {
 
 # REGISTERS ON THE MEAN
 # A final trim: every register is brought within 40 ps of the mean clock arrival of the top's registers at both
-# corners, and those on the scheduler, L1 and triangle ports within 15 ps.
+# corners, and those on the scheduler, L1 and triangle ports within 15 ps. A trim buffer can take a whole clone's
+# registers, and as a BUFx2 it gave 154 ps of clock slew and a late fill port once routed (top_route_5).
 file delete $build_dir/4_1_cts.port_clock.rpt
-balance_registers [clocked_register_names] 40 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
-balance_registers [port_register_pins] 15 60 BUFx2_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
+balance_registers [clocked_register_names] 40 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
+balance_registers [port_register_pins] 15 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
 
 # The tree before repair is kept, so that repair can be tried again without building the tree.
 write_db $build_dir/4_0_tree.odb

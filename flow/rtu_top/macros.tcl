@@ -146,11 +146,23 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Scheduler, clock and reset on the north edge over the east end, the L1 on the west edge beside the node buffer,
-# the triangle link on the east edge at the spine and the scan ports on the south edge under the east end.
+# Scheduler and reset on the north edge over the east end, the L1 on the west edge beside the node buffer, the
+# triangle link on the east edge at the spine and the scan ports on the south edge under the east end.
 set east_start [expr {$core_right - $east_end}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_start $core_right] \
-    -pin_names [get_ports {sched_* clk rst_n}]
+    -pin_names [get_ports {sched_* rst_n}]
+# The clock pin stands on the north edge over the channel nearest the die's middle, so that its wire drops down the
+# channel to the trunk's root. Over the east end it took seven buffers and about 280 ps at SS to get there.
+set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set clock_channel ""
+for {set column 0} {$column < 5} {incr column} {
+    set x [expr {$core_right - $east_end - (5 - $column) * $tile_width - (5 - $column) * $channel}]
+    if {$clock_channel eq "" || abs($x + $channel / 2 - $die_middle) < abs($clock_channel + $channel / 2 - $die_middle)} {
+        set clock_channel $x
+    }
+}
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_channel + 1.0}] \
+    [expr {$clock_channel + $channel - 1.0}]] -pin_names [get_ports clk]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_middle - 100}] [expr {$spine_middle + 100}]] \
     -pin_names [get_ports {l1_*}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$spine_bottom - 40}] [expr {$spine_top + 40}]] \
