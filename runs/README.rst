@@ -99,3 +99,8 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - read with the routed clock wires, the port budgets leave the L1 fill port short at both corners, since its
        registers are clocked early at SS and late at FF; the top reaches GDS on a two-pass trial route and its first
        sign-off run to reach timing, lvs and drc, in which functional-mode timing of the scan inputs is the worst setup
+   * - ``top_ir_1.rst``
+     - ``rtu_top``
+     - the top's static drop comes from the abutted ray-state SRAMs' few M5-M6 vias and from M8 feeding the east and
+       west strips sideways; a denser M8 and SRAM grid brings VDD to 1.89%, still over 1.5%, with the SRAM straps
+       stopping short at the abutted edges

@@ -35,3 +35,4 @@ top_route_5_final,rtu_top,6_final (trial route of two router passes),-87.1,-5431
 flat_timing_2,both,check-flat-timing (tile_route_4 and top_route_5 final),-1483.4,-17806.0,-56.6,,,,,,,scan_in and lockup latches into SI pins timed in functional mode worst; functional paths to -137.3 ps; hold on the L1 fill port; skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 across tile boundaries)
 idle_routed_1,both,check-idle-power (tile_route_4 and top_route_5 final),,,,,,,,,25,both levels routed and extracted; idle 22.187 mW against load 203.417 mW (10.91%); passes the 15% bar
 signoff_top_2,rtu_top,signoff (54bc25b; top_route_5 final),-393.3,,-37.8,,,,,,,first top run to reach timing lvs and drc; 19 groups pass incl. gatesim 24/24 and power; size lvs electrical slack clocks ir (2.47%) drc open; routing not reported when recorded; verdict FAIL on three stale pending rows (gatesim antenna power) now removed
+signoff_top_2_routing,rtu_top,signoff --only routing (811b830; top_route_5 final),,,,,4586,,,,68,routing check alone on a copy of the top_route_5 build; 4 of 34 items pass (no open among 85529 signal nets); 4586 router-checker markers in 29 rule items and 492 shorts; 2465016 um of signal wire and 1082238 vias

@@ -188,8 +188,35 @@ run. It is the top's first run to reach timing, lvs and drc. What each check gav
        (100) and V4 spacing (50), most of them within 10 um of the west edge at y = 183 to 196 um
      - the trial route's violations beside the L1 pins
 
-The routing group had not reported when this record was written, 4 h into the run. Its verdict can
-only be FAIL, since three pending rows (gatesim, antenna and power) had nothing left to fail and are removed now.
+The routing group had not reported when the full run was stopped, 4 h in. Its verdict can only be FAIL, since
+three pending rows (gatesim, antenna and power) had nothing left to fail and are removed now.
+
+The routing check was then run on its own on a copy of the same build (``signoff run signoff/rtu_top.toml --only
+routing -j 4``, at commit 811b830, 4,099 s). It is open, with 4 of its 34 items passing: no signal net is open (0 of
+85,529), no wire lies outside the die, and no net is above M7 or M9. The router's checker finds 4,586 markers
+(``router_violations``) in 29 rule and layer items, and the trace finds 492 shorts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+   * - end-of-line keep-out, M2 to M6
+     - 1,401, 363, 372, 72, 4
+   * - metal spacing, M1 to M6
+     - 16, 78, 859, 109, 10, 2
+   * - end-of-line spacing, M2 to M6
+     - 304, 101, 84, 14, 1
+   * - short, M2 to M7
+     - 216, 173, 112, 21, 5, 2
+   * - cut spacing, V3 to V6
+     - 151, 75, 23, 5
+   * - cut short, V2 to V4
+     - 6, 2, 5
+
+Many of the M3 and M4 markers and the V3 cut spacing lie against VDD at x = 6.93 um, on the L1 pins' wires beside
+the west edge's supply straps, and the M2 markers in the spine. The figures of the routed wires are 2,465,016 um of
+signal wire (M2 595,194, M3 523,645, M4 589,583, M5 245,871, M6 475,363, M7 35,361 um) and 1,082,238 vias.
 
 Tile route repair trial
 -----------------------

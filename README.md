@@ -55,7 +55,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS, worst at the east end's ray-state SRAMs (open) | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5` |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -1483.4 ps (scan inputs into `SI` pins, timed in functional mode; functional paths to -137.3 ps), hold -56.6 ps on the L1 fill port, skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 ps across tile boundaries) | `make check-flat-timing` on `top_route_5` final (trial route) and `tile_route_4` (`flat_timing_2`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing had not reported when this was written | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5` (runs/top_route_5.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
