@@ -1,26 +1,7 @@
 read_db $::env(SCAN_ENABLE_FAULT_SOURCE)
 set block [ord::get_db_block]
 
-# First scan flop of a chain, past the port buffers.
-proc first_flop {chain} {
-    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set next NULL
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "SI"} {
-                return $inst
-            }
-            if {[$pin isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        if {$next eq "NULL"} break
-        set net $next
-    }
-    utl::error FLW 62 "no scan flop found behind scan_in\[$chain\]"
-}
+source [file dirname [info script]]/../scan_shift/first_flop.tcl
 
 # A functional net: the D net of a scan flop, driven by a logic gate rather than a flop, latch, buffer or tie.
 proc logic_net {} {
