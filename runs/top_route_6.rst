@@ -1,0 +1,139 @@
+Top, sixth pass
+===============
+
+This pass rebuilds the top from its floorplan with three changes, against the fifth pass (``top_route_5``): the
+functional mode no longer times setup into ``SI`` (commit 4caacc2, which leaves the flow's own timing as it was), the
+clock pin moves and the tree's leaf stages are stronger (995a182), all judged at the tree stage. The tile is the one of
+``tile_route_4``, unchanged.
+
+Clock tree
+----------
+
+The sign-off run of the fifth pass had 4,396 of 16,803 clock pins over the 60 ps slew limit at TT, at up to 153.6
+ps. We traced each pin to the cell that drives its net: 2,862 sat behind ``ICGx2`` clones (up to 16 registers within
+30 um), 1,417 behind ``ICGx1`` clones (up to eight registers), 113 behind ``BUFx2`` trim buffers that had taken a whole
+clone's registers, and 4 behind the ``BUFx4`` of ungated registers. Every ICG has the same clock pin load (2.06 fF),
+whatever its drive, and an ``ICGx5`` has about half the output slew of an ``ICGx2`` for 16% more area. So the clones
+are now ``ICGx4`` up to eight registers and ``ICGx5`` above, and the trims are ``BUFx4``.
+
+To judge a tree before routing, we compared each clock pin's slew at the tree stage (SS, placement estimates) with the
+same pin in the routed sign-off run at TT. Every pin under 70 ps at the tree stage stayed under 60 ps once routed
+(at most 57.4 ps), and most of those over 100 ps failed. A first tree with the new clones left 21 pins over 70 ps, up
+to 148.9 ps, all behind ``BUFx4`` buffers of ungated registers whose leaf spread them over up to 90 by 50 um. Those
+registers are now clustered like the clones' (at most 16 within 30 um), which took 22 more buffers.
+
+The clock pin stood on the north edge over the east end, and its wire took seven ``BUFx12f`` (about 280 ps at SS)
+down the east end and along the spine to the trunk's root. It now stands over the channel between the third and
+fourth north tiles, 23.7 um from the die's middle, and one buffer at the channel's foot drives the root.
+
+.. list-table:: Tree stage (placement estimates)
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_4``, the fifth pass's tree
+     - This pass
+   * - tiles' registers, mean clock arrival at SS and FF
+     - 967.9, 623.9 ps
+     - 764.9, 485.3 ps
+   * - clock pins over 60 ps of slew at SS, worst
+     - 12,363 of 16,803, 158.8 ps
+     - none, 56.8 ps
+   * - clock pins over 70 ps at SS
+     - 9,756
+     - none
+   * - gate clones, ungated-register buffers, delay buffers
+     - 1,612, 340, 316
+     - 1,614, 358, 350
+   * - port registers against their mean, over the corners
+     - -14.7 to +47.9 ps
+     - -14.4 to +48.1 ps (the scheduler's ``u_dispatch/beat_q`` late)
+   * - setup and hold after repair
+     - -86.3, -13.5 ps
+     - -129.3, -0.1 ps
+
+The setup miss is the L1 fill port: every fill input passes two or three ``HB4xp67`` hold buffers. At FF the input
+needs about 96 ps of hold. The 5% derates on both sides of a 490 ps insertion take about 49 ps of it, since an input
+counts from the reference register's arrival with no shared clock path to credit. Uncertainty and the flop's hold
+take 14 ps, and the fill registers' clones arrive up to 27 ps after the mean at FF. Every hold buffer costs about four
+times its FF delay at SS, so 96 ps at FF is about 380 ps at SS, more than the roughly 360 ps that the 500 ps budget
+leaves at SS. Clocking the fill registers about 25 ps before the mean at FF would halve the hold.
+
+Two scratch trials on the tree stage's database tried that for the 807 registers on input ports, and neither is in
+the flow. Moving each of their clones one buffer up its tree gave -37.9 to +35.0 ps against the mean. Also skipping
+their trims, moving a clone a second level and delaying those more than 35 ps early gave -43.5 to +43.2 ps. A clone
+fed by another clone or by a trim cannot move, and a clone that moves loads the net above it, which makes its
+neighbours later.
+
+Global route
+------------
+
+The global route ends with no overflow after 15 extra iterations (M2 29.8%, M3 19.7%, M4 28.0%, M5 11.5%, M6 30.6%,
+M7 2.5%). With the routed clock wires the port budgets count from
+``u_fill_queue/u_queue.entry_q[2119]``, within 0.1 ps of the mean (811.4 ps at SS, 502.7 ps at FF, against 1,033.0 and
+653.5 ps in ``top_route_5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - ``top_route_5``
+     - This pass
+   * - before repair, setup and hold
+     - -534.0, -61.8 ps
+     - -493.2, -83.8 ps
+   * - after the setup repair
+     - -118.4 ps, 145 endpoints
+     - -151.0 ps, 251 endpoints
+   * - hold buffers of the hold repair (one pass)
+     - 66
+     - 179
+   * - saved stage, after legalisation and the incremental route
+     - -164.8, -45.0 ps
+     - -325.4, -37.8 ps
+
+The failing groups of the saved stage (``5_1_route_global.paths.rpt``) are the fill port again, now at -325.4 ps on
+106 endpoints through its hold buffers, then ``l1_req_ready`` into eleven clock gate enables (-126.8 to -170.8 ps) and
+into the miss queue's skid registers (-86.8 ps), and paths inside the west end (miss queue -118.3 ps, fill queue to
+the rows' request credits -101.4 ps). ``l1_req_ready`` reaches the clock gates of the registers that it enables, whose
+clock runs a gate's delay ahead of the registers.
+
+Functional setup without ``SI``, on the fifth pass
+--------------------------------------------------
+
+The sign-off slack check was run with the new constraints on a copy of the fifth pass's build (``signoff run
+signoff/rtu_top.toml --only exceptions,slack -j 3``, 3,077 s for slack). Setup in func mode at SS is now -164.6 ps on
+251 of 27,179 endpoints, where it was -393.3 ps on the scan wires. The failing groups, from the run's path table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ps)
+     - Start and end
+   * - 79
+     - -164.6
+     - ``l1_fill_data`` to ``u_fill_queue/port_data_q``
+   * - 11
+     - -120.6
+     - ``l1_req_ready`` to clock gate enables
+   * - 3, 40, 2
+     - -96.7, -47.3, -26.3
+     - ``u_miss_queue/base_high_next_q`` to ``l1_req_addr``, ``entry_q`` and ``skid_q`` in the miss queue
+   * - 24
+     - -76.9
+     - the rows' ``buffer_count_q`` to ``message_q``
+   * - 42, 11, 5
+     - -57.4, -17.7, -28.8
+     - ``u_fill_queue/port_valid_q`` to clock gate enables and the fill queue's head
+   * - 2
+     - -71.3
+     - the rows' ``node_head_data_q`` into a tile
+   * - 32 more in 11 groups
+     - -46.6 to -0.2
+     - bank arbiter to the node buffer's SRAMs, SRAM to the rows, ``l1_fill_tag`` and ``l1_fill_valid``,
+       ``sched_in_data`` to ``u_dispatch/beat_q`` (-17.6) and others
+
+Output setup fails on 3 of 481 outputs, ``l1_req_addr`` at -22.1 ps, as before.
+
+Hold is unchanged by the exception: -37.8 ps at FF on the fill port (190 endpoints), -21.1 ps at SS on a tile's
+``msg_data`` into a row's ``buffer_q``.
