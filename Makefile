@@ -84,9 +84,9 @@ tile-views: tile-abstract
 # A trial route stops after a number of passes of the detailed router and keeps its violations; an empty count routes
 # until the router is done. Each level has its own count, part of its route's key, so that a full route never takes a
 # trial's database and a top's trial never routes the tile again. The defaults are the counts of the last routed
-# passes (runs/tile_route_3.rst, runs/top_route_3.rst).
+# passes (runs/tile_route_3.rst, runs/top_route_6.rst).
 TILE_ROUTE_ITERATIONS ?= 5
-TOP_ROUTE_ITERATIONS ?= 1
+TOP_ROUTE_ITERATIONS ?= 5
 ROUTE_KEY = <(echo route iterations $(ROUTE_ITERATIONS))
 $(TILE)/5_2_route.odb: export ROUTE_ITERATIONS = $(TILE_ROUTE_ITERATIONS)
 $(TOP)/5_2_route.odb: export ROUTE_ITERATIONS = $(TOP_ROUTE_ITERATIONS)

@@ -388,9 +388,12 @@ east end with their pins facing the east-end logic. An 8.64 um gap between the t
      - M5, M7
 
 The top's grid has M1 and M2 rails and M5 and M6 straps for its own cells, M7 straps on a 10.8 um pitch that also cross
-the tiles and join their M6 straps, M8 straps on a 21.6 um pitch and M9 straps 50 um apart for each net, on which the
-bumps land. The SRAMs' M4 supply bars are joined from the M5 straps. Signals route on M2 to M7. The tiles' views block
-M1 to M6, so M7 alone crosses the tiles.
+the tiles and join their M6 straps, M8 straps on a 5.4 um pitch and M9 straps 50 um apart for each net, on which the
+bumps land. The nearest VDD straps on M9 stand 32 to 38 um in from the east and west edges, so the cells and SRAMs
+there are fed sideways on M8, which carries no signals. The SRAMs' M4 supply bars are joined from M5 straps of their
+own that run over each SRAM's full height, on a 5.4 um pitch and on 2.7 um over the four abutted ray-state SRAMs, which
+draw about 23 mA from one column. Signals route on M2 to M7. The tiles' views block M1 to M6, so M7 alone crosses the
+tiles.
 
 The top's flip-flops are split by x into sixteen scan chains. Each chain starts at ``scan_in[i]``, runs through three
 of the tiles' 48 chains in tile order, each followed by a lockup latch (``DLLx1``) on that tile's gated clock, then

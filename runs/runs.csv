@@ -36,3 +36,7 @@ flat_timing_2,both,check-flat-timing (tile_route_4 and top_route_5 final),-1483.
 idle_routed_1,both,check-idle-power (tile_route_4 and top_route_5 final),,,,,,,,,25,both levels routed and extracted; idle 22.187 mW against load 203.417 mW (10.91%); passes the 15% bar
 signoff_top_2,rtu_top,signoff (54bc25b; top_route_5 final),-393.3,,-37.8,,,,,,,first top run to reach timing lvs and drc; 19 groups pass incl. gatesim 24/24 and power; size lvs electrical slack clocks ir (2.47%) drc open; routing not reported when recorded; verdict FAIL on three stale pending rows (gatesim antenna power) now removed
 signoff_top_2_routing,rtu_top,signoff --only routing (811b830; top_route_5 final),,,,,4586,,,,68,routing check alone on a copy of the top_route_5 build; 4 of 34 items pass (no open among 85529 signal nets); 4586 router-checker markers in 29 rule items and 492 shorts; 2465016 um of signal wire and 1082238 vias
+top_tree_6,rtu_top,4_1_cts,-129.3,-5269.3,-0.1,,,65,,209005,24,995a182 from the floorplan; clock pin over the middle channel (one feed buffer for seven); ICGx4/ICGx5 clones and BUFx4 trims; ungated registers clustered; no clock pin over 60 ps at SS (56.8 worst); tiles' registers at 764.9 ps SS and 485.3 ps FF; setup on the L1 fill port through its hold buffers
+top_route_6,rtu_top,5_1_route_global,-325.4,-16246.8,-37.8,0,,65,,209450,95,995a182; no overflow after 15 extra iterations; before repair -493.2/-83.8; setup repair to -151.0; hold repair one pass with 179 buffers; port budgets from the mean (811.4 ps SS and 502.7 ps FF)
+top_route_6_final,rtu_top,6_final (route of six router passes),-99.8,-7115.3,-38.9,0,12,65,,209450,94,995a182; router 25012 4584 3058 181 51 12 violations in 74 min at twelve threads; final report on placement estimates; GDS with the twelve tiles merged; SLVT 14.96%
+signoff_top_5_slack,rtu_top,signoff --only exceptions slack (4caacc2 SDC on the top_route_5 build),-164.6,,-37.8,,,,,,51,func-mode setup into SI declared false: exceptions pass; setup -164.6 ps at SS on 251 endpoints (L1 fill port; l1_req_ready into clock gates -120.6); output setup -22.1; hold as before

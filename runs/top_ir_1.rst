@@ -2,8 +2,8 @@ Top static drop, first diagnosis
 ================================
 
 The top's sign-off run on ``top_route_5`` measured a static drop of 2.47% on VDD (17.3 mV of 0.7 V) and 1.97% on VSS
-against the top's share of 1.5% (10.5 mV). This record is a diagnosis in scratch OpenROAD sessions, with no change to
-the flow yet. The grid of the sixth pass is still the one measured here.
+against the top's share of 1.5% (10.5 mV). This record is a diagnosis in scratch OpenROAD sessions and the grid change
+that followed from it. The sixth pass (``top_route_6``) was built with the grid measured here, before the change.
 
 What was run
 ------------
@@ -82,6 +82,44 @@ SRAM get no via. The two SRAMs with both ends abutted are the worst. The change 
 The same run gives the 218 ``PDN-0110`` warnings of today's grid (no via between an SRAM's M4 bar and M5 at x = 28.5
 um) no more.
 
-Not done: the change was not run at the flow's own grid stage, routed, checked for DRC or timed, and per-via currents
-after it were not written. The next grid change must bring the SRAM straps across the abutted edges and give the
-east and west strips an M9 VDD strap or a denser M8, and is then judged by the same scratch analysis before a pass.
+Second change
+-------------
+
+The SRAM grid now has no halo above and below, where the SRAMs of a column abut, and straps of its own on M5 over each
+SRAM's full height with M5-M6 connections: 5.4 um apart on the node buffer and spill SRAMs, and 2.7 um apart on the
+ray-state SRAMs, which have a grid of their own. M8 straps are 5.4 um apart (1.6 um wide, 1.1 um spacing) over the
+whole die, since M8 carries no signals. M9 and the bump sites are unchanged (254 bumps, 124 on VDD and 130 on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+     - M5 tracks blocked over ray-state, spill, node buffer SRAMs, west end
+   * - fifth pass
+     - 17.28 mV (2.47%), ray-state ``g_macro_1``
+     - 1.97% (sign-off run)
+     - 9.2, 9.2, 9.2, 8.8%
+   * - first trial
+     - 13.26 mV (1.89%)
+     - 9.85 mV (1.41%)
+     - 14.8, 16.3, 16.8, 11.5%
+   * - 2.7 um straps on every SRAM
+     - 8.78 mV (1.25%)
+     - 7.38 mV (1.05%)
+     - 16.7, 17.0, 17.1, 11.7%
+   * - 2.7 um on the ray-state SRAMs only (flow)
+     - 8.78 mV (1.25%), ray-state ``g_macro_1``
+     - 7.38 mV (1.05%), ray-state ``g_macro_2``
+     - 16.7, 8.5, 8.6, 9.0%
+
+The last grid keeps the node buffer's M5 tracks as they were, where 494 signal tracks cross the SRAMs, and only 17 of
+the 348 M5 tracks over the ray-state column carry signal wire in the fifth pass. The worst cell on VDD is now 8.05 mV
+at the west edge and 6.63 mV at the east edge (14.28 and 15.05 mV before), the node buffer and spill SRAMs at most
+5.04 mV. Run with the grid stage's own commands on a copy of ``2_2_macros``, pdngen gives no warning where today's
+grid gives 218 ``PDN-0110`` (no via between an SRAM's M4 bar and M5, at x = 28.5 um), both nets are connected, and
+every M4 bar of the 14 SRAMs has M4-M5 vias (six on each ray-state bar, three on the others).
+
+Not done: the grid has not been through a routed pass, DRC or the sign-off run, the analysis ran without the current
+density output, and a coarser M8 with the halo change was not tried. The margin on VDD is 0.67 mV of the 1.5%.

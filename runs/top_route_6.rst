@@ -137,3 +137,52 @@ Output setup fails on 3 of 481 outputs, ``l1_req_addr`` at -22.1 ps, as before.
 
 Hold is unchanged by the exception: -37.8 ps at FF on the fill port (190 endpoints), -21.1 ps at SS on a tile's
 ``msg_data`` into a row's ``buffer_q``.
+
+Detailed route
+--------------
+
+The router ran six passes at twelve threads (``TOP_ROUTE_ITERATIONS=5``) in 74 minutes, with 12.9 GB at its peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``top_route_5``
+     - 36,643
+     - 5,461
+     -
+     -
+     -
+     -
+   * - this pass
+     - 25,012
+     - 4,584
+     - 3,058
+     - 181
+     - 51
+     - 12
+
+The 12 left are M4 and M3 spacing (``5_2_route.drc.rpt``): nine where a wire meets the corner pin of an SRAM's data
+bus (``read_word`` bits 0, 128, 384, 640 and 896 of the node buffer at y = 167.4 um, the spill's and the ray state's
+first read bits at x = 941.1 um, and one of ``node_data`` at 124.1, 123.5 um), one at a tile's corner pin (129.5,
+214.6 um) and two against VSS on M3 (6.8, 186.8 um and 552.2, 203.0 um). The west edge, where the fifth pass left most
+of its markers, is clear but for one.
+
+Final stage and GDS
+-------------------
+
+The final stage fills the rows, writes the database, netlist, DEF and SPEF and reports on placement estimates: setup
+-99.8 ps and hold -38.9 ps (``top_route_5``: -87.1 and -67.5 ps), with the mean clock arrival at the registers at
+845.8 ps at SS and 590.8 ps at FF (1,094.4 and 790.0 ps). Its worst groups are ``l1_req_ready`` into the clock gates
+(-99.8 ps), the fill port (-80.5 ps) and the fill queue's head (-79.5 ps). The GDS merges the twelve tiles and the
+kit's cells (248 cells below ``rtu_top``).
+
+On the final database the SLVT share is 14.96% (``make check-vt-share``), the floorplan figures pass (tile at 52.74%
+at floorplan, widest plain channel 4.33 um), and ``make check-scan-enable-top`` passes (16,755 scan flops, 1,626 clock
+gates, 12 tiles).

@@ -7,18 +7,20 @@ hit. Twelve copies of one hardened tile (`rtu_tile`) hold four rays each with th
 stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray state (four 128x64), stack spill (two
 256x64), the spine that feeds the tiles, and the scheduler, L1 and triangle links.
 
-![Top after placement in top_route_4: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_place.png)
+![Top after its final stage in top_route_6: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
 **The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in
 six router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout,
 with the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on
-2 router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass took
-the current flow through global route, a trial route of two router passes (5,461 violations left), final, GDS and its
-first `signoff run` to reach timing, lvs and drc (runs/top_route_5.rst). Its global route now reads the port budgets with the routed
-clock wires, which shows the west ports short: the L1 fill port's registers are clocked early at SS and late at FF,
-so hold and setup meet there. Gatesim, scan shift through all 16 chains, the idle ratio (10.91%) and the SLVT share
-pass on the routed levels. Skew across the hierarchy (213.6 ps at SS against 100 ps), the top's clock insertion delay
-behind the port budgets, and functional-mode timing of the scan inputs are the next work.
+2 router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass reached
+GDS and a full `signoff run` (runs/top_route_5.rst). Its sixth pass (runs/top_route_6.rst) rebuilt the top with the
+clock pin over the middle channel, 200 ps less insertion delay and stronger leaf gates, so that no clock pin is over
+the slew limit at the tree stage, and routed it in six router passes to 12 violations, then final and GDS. Functional
+mode no longer times setup into the scan flops' `SI`, with a proof (`make check-scan-enable`). The L1 fill port is the
+main timing miss: its input budget leaves no room for the hold buffers that the 5% derates on the clock insertion ask
+for at FF. A grid change on main (after the sixth pass, not yet routed) brings the top's static drop to 1.25% in the
+same analysis that measured 2.47% (runs/top_ir_1.rst). Gatesim, scan shift through all 16 chains, the idle ratio
+(10.91%) and the SLVT share pass on the routed levels.
 
 ## Targets and measured results
 
@@ -41,18 +43,19 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
-| Top after clock tree | setup and hold met | setup -86.3 ps, hold -13.5 ps; registers -38.2 to +74.6 ps of the mean, port registers -14.7 to +47.9 ps; 2,984 hold buffers | f2fa7c1, `top_route_4` |
-| Top global route overflow (R12) | none in the spine | none, after 14 extra iterations; setup -164.8 ps and hold -45.0 ps after repair, with the port budgets read from the routed clock wires | add5d47, `top_route_5` |
+| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -129.3 ps (L1 fill port through its hold buffers), hold -0.1 ps; no clock pin over 60 ps at SS (56.8 ps worst, 12,363 pins over in `top_route_4`); tiles' registers at 764.9 ps at SS (967.9 before); port registers -14.4 to +48.1 ps of the mean | 995a182, `top_route_6` (`top_tree_6`) |
+| Top global route overflow (R12) | none in the spine | none, after 15 extra iterations; setup -325.4 ps (fill port) and hold -37.8 ps after repair | 995a182, `top_route_6` |
+| Top detailed route | no violation | 12 router violations after six passes (25,012, 4,584, 3,058, 181, 51, 12), nine at SRAM corner pins; the fifth pass's trial route of two passes left 5,461, and its sign-off routing check found 4,586 markers and 492 shorts | 995a182, `top_route_6`; `signoff_top_2_routing` |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
-| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_5` (6_final) |
-| SLVT share | at most 25% per level | tile 21.06%, top 14.97%, both final | `make check-vt-share` on `tile_route_4` and `top_route_5` |
+| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
+| SLVT share | at most 25% per level | tile 21.06%, top 14.96%, both final | `make check-vt-share` on `tile_route_4` and `top_route_6` |
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
 | Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 58,241 cells at the size check, buffers and ties aside; 67,983 synthesized (open) | f2fa7c1 synthesis, `signoff run` on `top_route_5` |
-| Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,755 of 16,755 scan flops, 1,624 clock gates and 12 tiles; 16,803 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_4` and `top_route_5` final |
+| Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,755 of 16,755 scan flops, 1,624 clock gates and 12 tiles; 16,803 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_4` and `top_route_5` final; the top again on `top_route_6` final (1,626 clock gates) |
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
-| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS, worst at the east end's ray-state SRAMs (open) | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5` |
+| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -1483.4 ps (scan inputs into `SI` pins, timed in functional mode; functional paths to -137.3 ps), hold -56.6 ps on the L1 fill port, skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 ps across tile boundaries) | `make check-flat-timing` on `top_route_5` final (trial route) and `tile_route_4` (`flat_timing_2`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst) |
@@ -85,7 +88,7 @@ self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each
 runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
 `TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
 violations and is keyed apart from a full route (an empty value routes until the router is done). They default to 5
-and 1, the trial routes of the last pass, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
+and 5, the routes of the last passes, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
 the top's global route keep the overflow left after N extra iterations, keyed the same way.
 
 CI aims at 20 minutes. Its last run on a clean clone (1c141f0, with an empty HOME and three sign-off jobs beside a
