@@ -102,5 +102,10 @@ top-level figures rest on the tile's abstract from its placed database, so they 
    * - ``top_ir_1.rst``
      - ``rtu_top``
      - the top's static drop comes from the abutted ray-state SRAMs' few M5-M6 vias and from M8 feeding the east and
-       west strips sideways; a denser M8 and SRAM grid brings VDD to 1.89%, still over 1.5%, with the SRAM straps
-       stopping short at the abutted edges
+       west strips sideways; SRAM straps across the abutted edges, denser over the ray-state SRAMs, and M8 at 5.4 um
+       bring it to 1.25% on VDD and 1.05% on VSS in the same analysis
+   * - ``top_route_6.rst``
+     - ``rtu_top``
+     - a clock pin over the middle channel and stronger leaf gates cut the insertion delay by 200 ps and leave no
+       clock pin over the slew limit at the tree stage; the top routes to 12 violations in six router passes; the L1
+       fill port's input budget cannot hold the hold buffers that the derates on the insertion ask for at FF
