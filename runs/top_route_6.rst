@@ -186,3 +186,52 @@ kit's cells (248 cells below ``rtu_top``).
 On the final database the SLVT share is 14.96% (``make check-vt-share``), the floorplan figures pass (tile at 52.74%
 at floorplan, widest plain channel 4.33 um), and ``make check-scan-enable-top`` passes (16,755 scan flops, 1,626 clock
 gates, 12 tiles).
+
+Flat timing
+-----------
+
+``make check-flat-timing`` on the routed tile of ``tile_route_4`` and this pass's final top, both extracted, fails at
+both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_5`` (``flat_timing_2``)
+     - This pass (``flat_timing_3``)
+   * - setup at SS
+     - -1,483.4 ps (scan wires into ``SI``; functional paths to -137.3 ps)
+     - -257.1 ps, TNS -20,099.6 ps, on the L1 fill port
+   * - hold at FF
+     - -56.6 ps
+     - -55.0 ps, TNS -9,631.2 ps
+   * - clock skew over every register, SS and FF
+     - 213.6, 123.0 ps
+     - 318.7, 235.6 ps
+   * - over registers on paths through a tile boundary, SS and FF
+     - 147.8, 75.8 ps
+     - 300.6, 220.3 ps
+
+The skew got worse, and it is the top's own registers that spread: at SS they lie from 577.9 to 880.6 ps, the tiles'
+registers from 561.9 to 685.5 ps. The latest are the fill queue's registers and row 0's node head registers at the
+west end (968 registers over 750 ps, up to 880.6 ps against a mean of 687.3 ps over the top's registers, from the
+sign-off timing session of this pass). At the tree stage the same registers were within 62 ps of the mean on
+placement estimates, so the west end's clock wires, routed through the most crowded part of the die, are much slower
+than the M5 estimate that the tree was balanced on, while the rest of the tree came out about 100 ps faster. The fifth
+pass had the same west-end lateness on a smaller scale (``port_data_q[406]`` 99 ps after the mean).
+
+The setup miss is a fill input whose first ``HB4xp67`` hold buffer drives 31.8 fF of wire to the input buffer, with
+754 ps of slew and 375 ps of delay (``flat_slow.rpt``). Where the hold buffers of the fill inputs stand along those
+wires was not traced.
+
+What the next pass needs
+------------------------
+
+- The tree must be balanced on wires like the routed ones at the west end: clock nets routed before the signals on
+  M5 and above, or the tap roots trimmed again after global route with its parasitics, where removing one delay buffer
+  ahead of tap 0's root takes about 26 ps at SS off the whole west end.
+- The input port registers must be clocked before the mean at FF, by a branch of their own, since the trial moves of
+  their clones up the tree did not get there.
+- No hold buffer of a fill input may drive the long wire from its pin; the repair needs a rule for that or a cell
+  that can drive it.
+- The grid change of ``top_ir_1`` is in this pass's successor only.

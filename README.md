@@ -19,8 +19,9 @@ the slew limit at the tree stage, and routed it in six router passes to 12 viola
 mode no longer times setup into the scan flops' `SI`, with a proof (`make check-scan-enable`). The L1 fill port is the
 main timing miss: its input budget leaves no room for the hold buffers that the 5% derates on the clock insertion ask
 for at FF. A grid change on main (after the sixth pass, not yet routed) brings the top's static drop to 1.25% in the
-same analysis that measured 2.47% (runs/top_ir_1.rst). Gatesim, scan shift through all 16 chains, the idle ratio
-(10.91%) and the SLVT share pass on the routed levels.
+same analysis that measured 2.47% (runs/top_ir_1.rst). Skew across the hierarchy got worse (318.7 ps at SS against 100 ps), since the
+west end's routed clock wires are slower than the tree was balanced for. Gatesim, scan shift through all 16 chains,
+the idle ratio (10.91%) and the SLVT share pass on the routed levels.
 
 ## Targets and measured results
 
@@ -56,7 +57,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
-| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -1483.4 ps (scan inputs into `SI` pins, timed in functional mode; functional paths to -137.3 ps), hold -56.6 ps on the L1 fill port, skew 213.6 ps at SS and 123.0 ps at FF (147.8 and 75.8 ps across tile boundaries) | `make check-flat-timing` on `top_route_5` final (trial route) and `tile_route_4` (`flat_timing_2`) |
+| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 24 minutes with three sign-off jobs beside a detailed route | 1c141f0 |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF OPEN`, 25 checks pass and routing is open (2 router violations); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net | f2fa7c1, `signoff_tile_4`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst) |
 
