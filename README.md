@@ -9,19 +9,19 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after its final stage in top_route_6: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
-**The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in
-six router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout,
-with the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on
-2 router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass reached
+**The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in six
+router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout, with
+the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on 2
+router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass reached
 GDS and a full `signoff run` (runs/top_route_5.rst). Its sixth pass (runs/top_route_6.rst) rebuilt the top with the
 clock pin over the middle channel, 200 ps less insertion delay and stronger leaf gates, so that no clock pin is over
 the slew limit at the tree stage, and routed it in six router passes to 12 violations, then final and GDS. Functional
 mode no longer times setup into the scan flops' `SI`, with a proof (`make check-scan-enable`). The L1 fill port is the
 main timing miss: its input budget leaves no room for the hold buffers that the 5% derates on the clock insertion ask
 for at FF. A grid change on main (after the sixth pass, not yet routed) brings the top's static drop to 1.25% in the
-same analysis that measured 2.47% (runs/top_ir_1.rst). Skew across the hierarchy got worse (318.7 ps at SS against 100 ps), since the
-west end's routed clock wires are slower than the tree was balanced for. Gatesim, scan shift through all 16 chains,
-the idle ratio (10.91%) and the SLVT share pass on the routed levels.
+same analysis that measured 2.47% (runs/top_ir_1.rst). Skew across the hierarchy got worse (318.7 ps at SS against 100
+ps), since the west end's routed clock wires are slower than the tree was balanced for. Gatesim, scan shift through
+all 16 chains, the idle ratio (10.91%) and the SLVT share pass on the routed levels.
 
 ## Targets and measured results
 
@@ -39,7 +39,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes | 919f726 |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
-| Top setup at SS after placement (R13) | WNS -50 ps or better | +3.5 ps | f2fa7c1, `top_route_4` |
+| Top setup at SS after placement (R13) | WNS -50 ps or better | +14.8 ps (+3.5 ps in `top_route_4`) | 995a182, `top_route_6` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
