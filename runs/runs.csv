@@ -41,3 +41,4 @@ top_route_6,rtu_top,5_1_route_global,-325.4,-16246.8,-37.8,0,,65,,209450,95,995a
 top_route_6_final,rtu_top,6_final (route of six router passes),-99.8,-7115.3,-38.9,0,12,65,,209450,94,995a182; router 25012 4584 3058 181 51 12 violations in 74 min at twelve threads; final report on placement estimates; GDS with the twelve tiles merged; SLVT 14.96%
 signoff_top_5_slack,rtu_top,signoff --only exceptions slack (4caacc2 SDC on the top_route_5 build),-164.6,,-37.8,,,,,,51,func-mode setup into SI declared false: exceptions pass; setup -164.6 ps at SS on 251 endpoints (L1 fill port; l1_req_ready into clock gates -120.6); output setup -22.1; hold as before
 flat_timing_3,both,check-flat-timing (tile_route_4 and top_route_6 final),-257.1,-20099.6,-55.0,,,,,,26,L1 fill port setup through a hold buffer driving 31.8 fF; skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 across tile boundaries); the top's west-end registers late with routed clock wires
+signoff_top_6_timing,rtu_top,signoff --only slack clocks electrical (72bfbf4; top_route_6 final),-307.1,,-55.0,,,,,,55,setup on the L1 fill port (359 endpoints); hold on scan paths at the west end; slew over 0.32 ns on 1107 pins at SS; clocks not reported when recorded (run table: 14 clock pins over 60 ps at TT against 4396 in top_route_5)

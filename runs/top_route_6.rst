@@ -235,3 +235,19 @@ What the next pass needs
 - No hold buffer of a fill input may drive the long wire from its pin; the repair needs a rule for that or a cell
   that can drive it.
 - The grid change of ``top_ir_1`` is in this pass's successor only.
+
+Sign-off timing of the sixth pass
+---------------------------------
+
+``signoff run signoff/rtu_top.toml --only slack,clocks,electrical -j 2`` on this pass's final database (at 72bfbf4,
+whose constraints are this pass's), 3,287 s for slack and electrical:
+
+- slack, open (27 of 36 items): setup -307.1 ps at SS in func mode on 359 of 27,181 endpoints, worst
+  ``l1_fill_data[89]`` into ``port_data_q[89]`` (the input whose hold buffer drives 31.8 fF); setup at TT -37.7 ps on
+  11 endpoints; output setup -31.8 ps on ``l1_req_addr[27]``; hold -55.0 ps at FF on 309 endpoints, worst row 0's
+  ``node_head_data_q`` from ``QN`` into the next flop's ``SI``, -36.0 ps at TT and -8.4 ps at SS, all on scan paths
+  at the west end, where the routed clock is late.
+- electrical, open (1 of 13 items): slew over 0.32 ns on 1,107 pins at SS (worst 0.77 ns, the same fill input) and
+  237 at TT, load over 92.16 fF on 9 to 10 pins (worst 104.4 fF).
+- clocks had not reported when this record was written. The run's own TT timing table lists 14 clock pins over 60
+  ps (4,396 in ``top_route_5``), the worst 137.3 ps at ``u_fill_queue/port_data_q[400]``, again at the west end.
