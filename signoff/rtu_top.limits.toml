@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 64000
 
 [limits]
 ir_drop_pct = 1.5
@@ -63,3 +63,7 @@ load_ff = 8
 [[goal]]
 figure = "bench_node_tests_per_kcycle"
 min = 1500
+
+[[goal]]
+figure = "die_area_um2"
+max = 324700
