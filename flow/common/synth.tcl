@@ -22,6 +22,18 @@ delete t:\$print
 yosys rename -wire t:*DFF*
 opt -purge
 
+# PORT ENABLES
+# A register that an input port's handshake loads keeps its multiplexer and gets no clock gate, because a gate's
+# enable is checked a gate's delay ahead of its registers' clock, which the port's budget does not leave. Each entry
+# names a module and its input port, and must find registers.
+foreach entry [env_var_or_empty SYNTH_PORT_ENABLES] {
+  lassign [split $entry :] module port
+  select -set port_cone "$module*/w:$port" {%co*:-[Q]} {w:*} %i
+  select -set port_enabled @port_cone {%co1:+[E]} {t:$_*DFF*E*} %i
+  select -assert-min 1 @port_enabled
+  dffunmap -ce-only @port_enabled
+}
+
 # CLOCK GATING
 # One ICG for each register enable of at least four flops. SE is tied low here and joined to scan_en when the
 # flops are swapped for scan flops.
