@@ -69,6 +69,8 @@ Open items are listed in `signoff/pending` and in the run records.
   constraint budgets.
 - `doc/interface.rst`: ports, packets, configuration registers and the ordering of requests that meet.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/integration.rst`: outline, pins, supplies and bumps, clock, port budgets, reset and scan for the chip that
+  places the block, and what its figures rest on.
 - `runs/`: the runs table (`runs.csv`) and a record of each run that decided something.
 
 ## Test command
