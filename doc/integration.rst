@@ -1,11 +1,11 @@
 Rajgir-RTU integration
 ======================
 
-Rajgir-RTU is one hard macro, ``rtu_top``, built in ASAP7 for 1.0 GHz at the slow corner (0.63 V, 100 C). The
-chip places 96 copies, one beside each shader core. Inside, twelve copies of the hardened tile ``rtu_tile`` stand in two rows around a spine, with the
-node buffer's eight SRAMs at the west end and the ray-state and spill SRAMs at the east end. The chip connects only to
-the top's pins. Each figure below names the run that made it, as the runs table in ``runs/`` names it, or the file
-it was read from.
+Rajgir-RTU is one hard macro, ``rtu_top``, built in ASAP7 for 1.0 GHz at the slow corner (0.63 V, 100 C). The chip
+places 96 copies, one beside each shader core. Inside, twelve copies of the hardened tile ``rtu_tile`` stand in two
+rows around a spine, with the node buffer's eight SRAMs at the west end and the ray-state and spill SRAMs at the east
+end. The chip connects only to the top's pins. Each figure below names the run that made it, as the runs table in
+``runs/`` names it, or the file it was read from.
 
 **The block is not signed off.** The open items are listed in ``signoff/pending``, and the last section gives what
 the figures here rest on.
