@@ -43,6 +43,9 @@ foreach inst [instances_of rtu_tile] {
 # register channel between them, so the west column of each pair is mirrored.
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+# Stacked SRAMs stand one M4 track apart. The rd_out[0] pin is 48 nm above the macro's lower edge, and abutted, it
+# faces the M4 obstruction of the SRAM below at 48 nm, where wide metal needs 72 nm. No route to the pin can be clean.
+set stack_gap 0.048
 set columns [list [expr {$core_left + $sram_pin_clearance}]]
 lappend columns [expr {[lindex $columns 0] + $sram_width + $register_channel}]
 lappend columns [expr {[lindex $columns 1] + $sram_width + $bank_gap}]
@@ -50,7 +53,7 @@ lappend columns [expr {[lindex $columns 2] + $sram_width + $register_channel}]
 foreach inst [instances_of fakeram_256x128] {
     regexp {g_bank\\?\[([0-9])\\?\].*g_macro\\?\[([0-9])\\?\]} [$inst getName] -> bank macro
     set column [expr {2 * $bank + $macro / 2}]
-    set y [expr {$spine_middle - $sram_height + ($macro % 2) * $sram_height}]
+    set y [expr {$spine_middle - $sram_height - $stack_gap / 2 + ($macro % 2) * ($sram_height + $stack_gap)}]
     set orientation [expr {$column % 2 ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] $y] -orientation $orientation
 }
@@ -62,12 +65,13 @@ set x [expr {$core_right - $sram_pin_clearance - $sram_width}]
 set y [expr {$spine_middle + $east_gap / 2}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram7_128x64]] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]] + $stack_gap}]
 }
 set y [expr {$spine_middle - $east_gap / 2}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of fakeram_256x64]] {
     set y [expr {$y - [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set y [expr {$y - $stack_gap}]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

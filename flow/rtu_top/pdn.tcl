@@ -16,7 +16,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 offset puts the first strap's centre on an M3 track. Each M2 to M5 via stack leaves a 90 nm M3 pad centred
+# on its strap, and at an offset of 0.3 the pad stood 3 nm off the track, 15 nm from wires on the next one against a
+# spacing of 18 nm, where the router left two violations (top_route_6).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
@@ -36,8 +39,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
 
 # SRAMS
 # The SRAMs' supply pins are M4 bars, joined from M5 straps that run over each SRAM's full height. The halo is on the
-# west and east sides only, because the SRAMs of a group abut above and below, and a halo there stops the straps short
-# of the bars along the shared edge.
+# west and east sides only, because the SRAMs of a group stand one track apart above and below, and a halo there
+# stops the straps short of the bars along the near edge.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.16 0 2.16 0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35 -extend_to_boundary
 add_pdn_connect -grid srams -layers {M4 M5}
