@@ -171,6 +171,7 @@ top-views: $(TOP)/rtu_top.lef $(TOP)/rtu_top_slow.lib $(TOP)/rtu_top_typical.lib
 
 TOP_SYNTH_INPUTS := $(RTL) flow/rtu_top/config.mk flow/common/synth.tcl
 TOP_COMMON := flow/rtu_top/setup.tcl
+TOP_CLOCK := flow/rtu_top/clock_taps.tcl flow/rtu_top/port_registers.tcl
 
 $(TOP)/1_synth.v: FORCE
 	$(call keyed,$@,$(TOP_SYNTH_INPUTS),\
@@ -199,9 +200,9 @@ $(TOP)/3_3_place.odb: $(TOP)/3_2_repair.odb FORCE
 	$(call stage,rtu_top,place_detail,$@,$<,$(TOP_COMMON) flow/common/vt.tcl)
 # The tree is balanced to the insertion delay in the tile's slow view, which placement's key already counts.
 $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb FORCE
-	$(call stage,rtu_top,cts,$@,$<,$(TOP_COMMON) flow/common/vt.tcl flow/common/port_clock.tcl)
+	$(call stage,rtu_top,cts,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) flow/common/vt.tcl flow/common/port_clock.tcl)
 $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
-	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON) $(CONGESTION_KEY))
+	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) $(CONGESTION_KEY))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE
 	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON) $(ROUTE_KEY))
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE

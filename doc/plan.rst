@@ -428,11 +428,23 @@ sinks. Every clone has the same clock pin load, whatever its drive, and the weak
 quarter of the clock pins over the 60 ps slew limit at TT once routed. An ungated register gets a ``BUFx4`` at its
 leaf, so every register sits one stage behind a balanced leaf.
 
-Buffers are then added ahead of each tap's root until the mean clock arrival at its registers meets that at the
-tiles' registers (the tile pin plus the insertion delay of the tile's slow view), at both corners. A clone whose
-registers are more than 25 ps early gets a delay buffer at its clock pin. A last trim brings every register within
-40 ps of the mean arrival of the top's registers at both corners, and the port registers within 15 ps, with a
-``BUFx4`` for each early group and by moving a late register one buffer up its tree.
+The registers that take an input port's data straight from its pin (at most one gate from the port, buffers aside)
+hang on a second root at their tap. Their hold at FF counts from the mean clock arrival with no shared clock path to
+credit, so the 5% derates on both sides of the insertion delay take about 49 ps of it. That root is trimmed to clock
+them 35 ps at SS and 22 ps at FF ahead of the mean, inside the sign-off's 50 ps window for port registers, which gives
+their hold the 22 ps back. Their hold buffers stand at their ``D`` pins. Left to the resizer, the buffer went next to
+the port and drove the wire across the west end, where a ``HB4xp67`` cost 380 ps at SS.
+
+Buffers are then added ahead of each root until the mean clock arrival at its registers meets that at the tiles'
+registers (the tile pin plus the insertion delay of the tile's view) less the root's offset, at both corners. A clone
+whose registers are more than 25 ps early gets a delay buffer at its clock pin. A last trim brings every register
+within 40 ps of the mean arrival of the top's registers at both corners, the port registers within 15 ps and the early
+input registers within 12 ps of their offset, with a ``BUFx4`` for each early group and by moving a late register one
+buffer up its tree.
+
+The tree is balanced on an M5 estimate of its wires. Routed, the west end's clock wires came out slower than that
+estimate and its registers up to 193 ps late, so the global route stage measures each root's registers again on the
+routed clock wires and adds or removes delay buffers ahead of each root before timing repair.
 
 The SRAM clock pins are taken off the clock net before the tree is built. Each then gets a buffer of its own beside
 the nearest clone or register buffer, fed from the same net, so that an SRAM is clocked with the registers around it.

@@ -1,6 +1,8 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/vt.tcl
 source $project_dir/flow/rtu_top/setup.tcl
+source $project_dir/flow/rtu_top/clock_taps.tcl
+source $project_dir/flow/rtu_top/port_registers.tcl
 load_stage 3_3_place $top_macros
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -246,9 +248,30 @@ foreach gate $tile_gates {
 }
 
 # TAP TREES
-# The registers between two midpoints of the taps form each tap's tree, behind a root buffer at the tap. Delay is
-# added ahead of that root below, to meet the tiles' registers.
+# The registers between two midpoints of the taps form each tap's tree, behind a root buffer at the tap. The input
+# port registers, and the gate clones whose registers are all input port registers, hang on a second root at the
+# tap, so that they can be clocked early. Delay is added ahead of each root below, to meet the tiles' registers.
+set early_registers [dict create]
+foreach name [input_port_registers] {
+    dict set early_registers $name 1
+}
+proc early_sink {inst} {
+    global early_registers
+    if {![string match clock_gate_* [$inst getName]]} {
+        return [dict exists $early_registers [$inst getName]]
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![dict exists $early_registers [[$iterm getInst] getName]]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
 set tap_roots {}
+set port_roots [dict create]
 set register_tap [dict create]
 foreach net $tap_nets x $tap_xs index [lsearch -all $tap_nets *] {
     set tap_root [place_new clock_tap_${index}_root $trunk_master $x [expr {$spine_y - 1.0}]]
@@ -262,20 +285,33 @@ foreach sink [$clock_net getITerms] {
     set inst [$sink getInst]
     if {![is_register [[$inst getMaster] getName]] && ![string match clock_gate_* [$inst getName]]} continue
     set tap [nearest_tap [lindex [pin_center $sink] 0]]
+    set root [lindex $tap_roots $tap]
+    if {[early_sink $inst]} {
+        if {![dict exists $port_roots $tap]} {
+            lassign [pin_center [$root findITerm A]] x y
+            set port_root [place_new clock_tap_${tap}_port $trunk_master [expr {$x + 2.0}] $y]
+            [$port_root findITerm A] connect [[$root findITerm A] getNet]
+            [$port_root findITerm Y] connect [new_clock_net clock_tap_${tap}_port]
+            dict set port_roots $tap $port_root
+        }
+        set root [dict get $port_roots $tap]
+    }
     $sink disconnect
-    $sink connect [[[lindex $tap_roots $tap] findITerm Y] getNet]
+    $sink connect [[$root findITerm Y] getNet]
     dict set register_tap [$inst getName] $tap
 }
+set all_roots [concat $tap_roots [dict values $port_roots]]
+puts "trunk: [dict size $early_registers] input port registers behind [dict size $port_roots] port roots"
 if {[llength [$clock_net getITerms]] != 1} {
     utl::error FLW 37 "the clock port still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
 }
-foreach root $tap_roots {
+foreach root $all_roots {
     set net [[$root findITerm Y] getNet]
     puts "trunk: [$net getName] has [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 
 # CLOCK TREE
-clock_tree_synthesis -clk_nets [lmap root $tap_roots {[[$root findITerm Y] getNet] getName}] \
+clock_tree_synthesis -clk_nets [lmap root $all_roots {[[$root findITerm Y] getNet] getName}] \
     -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -310,106 +346,25 @@ dict for {leaf_name leaf_pins} $groups {
 puts "tree: $free_buffers buffers for ungated registers at the leaves"
 estimate_parasitics -placement
 
-# TILE INSERTION DELAY
-# Each timing view of the tile states the delay from its clock pin to its registers.
-proc tile_insertion {corner} {
-    global build_dir
-    set view [open $build_dir/../rtu_tile/rtu_tile_$corner.lib]
-    set text [read $view]
-    close $view
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> \
-            delay]} {
-        utl::error FLW 31 "the tile's $corner view has no max_clock_tree_path"
-    }
-    return $delay
-}
-set insertion [dict create slow [tile_insertion slow] fast [tile_insertion fast]]
-puts [format "trunk: tile insertion delay %.1f ps slow, %.1f ps fast" [dict get $insertion slow] [dict get $insertion fast]]
-
-# Mean clock arrival in ps at each corner, of each tap's registers and of the tiles' registers.
-proc tap_arrivals {} {
-    global register_tap tile_gates insertion
-    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-    set sums [dict create]
-    set counts [dict create]
-    dict for {pin corners} $latencies {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set name [$inst getName]
-        if {![dict exists $register_tap $name]} {
-            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set name [[$driver getInst] getName]
-        }
-        if {![dict exists $register_tap $name]} continue
-        set tap [dict get $register_tap $name]
-        dict for {corner seconds} $corners {
-            dict set sums $tap $corner [expr {[dict exists $sums $tap $corner] ? [dict get $sums $tap $corner] : 0.0} + $seconds * 1e12]
-            dict set counts $tap $corner [expr {[dict exists $counts $tap $corner] ? [dict get $counts $tap $corner] : 0} + 1]
-        }
-    }
-    set means [dict create]
-    dict for {tap corners} $sums {
-        dict for {corner sum} $corners {
-            dict set means $tap $corner [expr {$sum / [dict get $counts $tap $corner]}]
-        }
-    }
-    foreach gate $tile_gates {
-        set tile_pin [lindex [[[$gate findITerm GCLK] getNet] getITerms] 0]
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set tile_pin $iterm
-            }
-        }
-        set pin [get_pins [[$tile_pin getInst] getName]/clk]
-        dict for {corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-            dict lappend tile_arrivals $corner [expr {$seconds * 1e12 + [dict get $insertion $corner]}]
-        }
-    }
-    dict for {corner values} $tile_arrivals {
-        dict set means tiles $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $means
-}
-
 # TAP DELAYS
-# Buffers ahead of each tap's root bring its registers to the tiles' registers. The count is the mean of what the two
-# corners ask for. The tile's insertion is cell delay and scales like the buffers, so the two agree within a buffer.
-set delay_master BUFx4_ASAP7_75t_L
-set delays 0
-proc add_delay {root} {
-    global block delays delay_master
-    set feed_net [[$root findITerm A] getNet]
-    lassign [pin_center [$root findITerm A]] x y
-    set delay [place_new clock_delay_$delays $delay_master [expr {$x - 1.0}] $y]
-    set net [new_clock_net clock_delay_net_$delays]
-    [$root findITerm A] disconnect
-    [$delay findITerm A] connect $feed_net
-    [$delay findITerm Y] connect $net
-    [$root findITerm A] connect $net
-    incr delays
+# Buffers ahead of each root bring its registers to the tiles' registers, and the input port registers 35 ps at SS
+# and 22 ps at FF ahead of them. That keeps them inside the sign-off's 50 ps window around the mean and gives their
+# hold at FF the 22 ps back.
+set port_offset {slow 35.0 fast 22.0}
+set tap_delays 0
+set offsets [dict create]
+foreach root [dict values $port_roots] {
+    dict set offsets [$root getName] $port_offset
 }
-
+file delete $build_dir/4_1_cts.clock.rpt
 for {set round 0} {$round < 3} {incr round} {
-    set means [tap_arrivals]
-    set tiles [dict get $means tiles]
-    puts [format "trunk: round %d, tiles' registers %.1f ps slow, %.1f ps fast" $round \
-        [dict get $tiles slow] [dict get $tiles fast]]
-    set added 0
-    foreach root $tap_roots index [lsearch -all $tap_roots *] {
-        set slow_gap [expr {[dict get $tiles slow] - [dict get $means $index slow]}]
-        set fast_gap [expr {[dict get $tiles fast] - [dict get $means $index fast]}]
-        # One buffer adds about 26 ps slow and 15 ps fast here.
-        set count [expr {max(0, int(round(($slow_gap / 26.0 + $fast_gap / 15.0) / 2)))}]
-        puts [format "trunk: tap %d, %.1f ps slow, %.1f ps fast behind the tiles, %d buffers" $index $slow_gap $fast_gap $count]
-        for {} {$count > 0} {incr count -1} {
-            add_delay $root
-            incr added
-        }
-    }
+    set means [tap_means]
+    puts [format "taps: round %d, tiles' registers %.1f ps slow, %.1f ps fast" $round \
+        [dict get $means tiles slow] [dict get $means tiles fast]]
+    set changed [trim_taps $means $offsets]
     estimate_parasitics -placement
-    if {!$added} break
+    if {!$changed} break
 }
-puts "trunk: $delays delay buffers"
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside the nearest gate clone or register buffer, fed from that one's leaf net,
@@ -449,12 +404,14 @@ estimate_parasitics -placement
 # late clone up its tree was tried as well, but one tree level is 40 to 60 ps there, and it doubled the registers
 # outside 30 ps of the mean (1,675 to 3,220).
 source $project_dir/flow/common/port_clock.tcl
+set delays 0
 for {set round 0} {$round < 2} {incr round} {
     lassign [port_errors [clocked_register_names]] errors means
     set clone_errors [dict create]
     dict for {name error} $errors {
         set driver [[[clock_iterm $name] getNet] getFirstOutput]
         if {$driver eq "NULL" || ![string match clock_gate_* [[$driver getInst] getName]]} continue
+        if {[string match *_port [tap_root_of [[$driver getInst] findITerm CLK]]]} continue
         dict lappend clone_errors [[$driver getInst] getName] [expr {([lindex $error 0] + [lindex $error 1]) / 2}]
     }
     set delayed 0
@@ -480,9 +437,36 @@ for {set round 0} {$round < 2} {incr round} {
 # A final trim: every register is brought within 40 ps of the mean clock arrival of the top's registers at both
 # corners, and those on the scheduler, L1 and triangle ports within 15 ps. A trim buffer can take a whole clone's
 # registers, and as a BUFx2 it gave 154 ps of clock slew and a late fill port once routed (top_route_5).
+# The input port registers are trimmed around the mean less their offset, which the measured means are shifted by
+# while they are balanced.
 file delete $build_dir/4_1_cts.port_clock.rpt
-balance_registers [clocked_register_names] 40 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt registers
-balance_registers [port_register_pins] 15 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt "port registers"
+proc split_early {pins} {
+    global early_registers
+    set early {}
+    set other {}
+    foreach pin $pins {
+        if {[dict exists $early_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            lappend early $pin
+        } else {
+            lappend other $pin
+        }
+    }
+    return [list $early $other]
+}
+balance_registers [lindex [split_early [clocked_register_names]] 1] 40 60 BUFx4_ASAP7_75t_L \
+    $build_dir/4_1_cts.port_clock.rpt registers
+balance_registers [lindex [split_early [port_register_pins]] 1] 15 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt \
+    "port registers"
+rename register_latencies measured_register_latencies
+proc register_latencies {} {
+    global port_offset
+    lassign [measured_register_latencies] latencies means
+    return [list $latencies [dict map {corner ps} $means {expr {$ps - [dict get $port_offset $corner]}}]]
+}
+balance_registers [lindex [split_early [port_register_pins]] 0] 12 60 BUFx4_ASAP7_75t_L $build_dir/4_1_cts.port_clock.rpt \
+    "input port registers, early"
+rename register_latencies {}
+rename measured_register_latencies register_latencies
 
 # The tree before repair is kept, so that repair can be tried again without building the tree.
 write_db $build_dir/4_0_tree.odb
@@ -493,6 +477,7 @@ write_db $build_dir/4_0_tree.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+place_port_buffers
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -508,6 +493,9 @@ repair_timing -setup -repair_tns 20 -max_iterations 300
 # Repair stops at a tenth of the design's cells in hold buffers, and what it leaves is reported by the stage.
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
+repair_port_hold [dict keys $early_registers] 5.0 6 placement
+detailed_placement
+estimate_parasitics -placement
 set_opt_config -disable_buffer_pruning true
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
     utl::warn FLW 35 "hold repair stopped: $message"
@@ -520,14 +508,12 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
-set means [tap_arrivals]
-set report [open $build_dir/4_1_cts.clock.rpt w]
-puts $report [format "tile insertion delay %.1f ps slow, %.1f ps fast (views)" [dict get $insertion slow] [dict get $insertion fast]]
-dict for {branch corners} $means {
-    puts $report [format "%s: mean clock arrival %.1f ps slow, %.1f ps fast" \
-        [expr {$branch eq "tiles" ? "tiles' registers" : "tap $branch"}] [dict get $corners slow] [dict get $corners fast]]
-}
-puts $report "$clones gate clones, $free_buffers register buffers, $delays delay buffers"
+set report [open $build_dir/4_1_cts.clock.rpt a]
+puts $report [format "tile insertion delay %.1f ps slow, %.1f ps fast (views)" [tile_insertion slow] [tile_insertion fast]]
+close $report
+report_tap_means [tap_means] $build_dir/4_1_cts.clock.rpt tree
+set report [open $build_dir/4_1_cts.clock.rpt a]
+puts $report "$clones gate clones, $free_buffers register buffers, $tap_delays tap delay buffers, $delays clone delay buffers"
 close $report
 report_clock_skew -digits 1 >> $build_dir/4_1_cts.clock.rpt
 report_clock_latency -digits 1 >> $build_dir/4_1_cts.clock.rpt

@@ -1,6 +1,8 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/vt.tcl
 source $project_dir/flow/rtu_top/setup.tcl
+source $project_dir/flow/rtu_top/clock_taps.tcl
+source $project_dir/flow/rtu_top/port_registers.tcl
 load_stage 4_1_cts $top_macros
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -21,6 +23,25 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ne ""} {
 pin_access
 global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose {*}$congestion_options
 estimate_parasitics -global_routing
+
+# TAPS ON THE ROUTED CLOCK
+# The tree was balanced on an M5 estimate of its wires. Routed, the west end's clock wires were slower and its
+# registers up to 193 ps late (top_route_6), so each root's delay buffers are set again from the global route's
+# arrivals, with the input port registers' offset of the tree stage.
+set offsets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_tap_*_port [$inst getName]]} {
+        dict set offsets [$inst getName] {slow 35.0 fast 22.0}
+    }
+}
+set means [tap_means]
+report_tap_means $means $build_dir/5_1_route_global.clock.rpt "global route"
+global_route -start_incremental
+set changed [trim_taps $means $offsets]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_route_global.taps.rpt -verbose
+estimate_parasitics -global_routing
+report_tap_means [tap_means] $build_dir/5_1_route_global.clock.rpt "taps trimmed ($changed buffers)"
 
 # PORT BUDGETS
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. Read
@@ -46,6 +67,7 @@ repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
 # The hold buffers HB1xp67 to HB4xp67 are freed for hold repair, as after the tree.
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
+repair_port_hold [input_port_registers] 5.0 3 global_routing
 set_opt_config -disable_buffer_pruning true
 # Repair is bounded, because a register whose hold and setup meet holds it at one slack for ever (top_route_4).
 if {[catch {repair_timing -hold -verbose -hold_margin 5 -max_buffer_percent 10 -max_iterations 400} message]} {
