@@ -60,7 +60,8 @@ endef
 	tile-route-global tile-route tile-route-repair tile-final tile-gds tile-views tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-cts top-route-global \
 	top-route top-final top-gds top-views top-bumps \
-	check-tile check-top check-selftest early-tile early-top ci-flow ci-early clean-tile clean-top
+	check-tile check-top check-selftest early-tile early-top ci-flow ci-early ci-early-tile ci-early-top clean-tile \
+	clean-top
 FORCE:
 
 # TILE
@@ -266,9 +267,14 @@ ci-flow: $(TILE)/3_1_global.odb
 	$(call check,rtu_tile,$(TILE)/3_1_global.odb)
 	$(MAKE) --no-print-directory check-selftest
 
-# The early sign-off runs that CI makes: the tile on the database it placed, the top on its netlist.
-ci-early: $(TILE)/3_1_global.odb $(TOP)/1_synth.v
+# The early sign-off runs that CI makes: the tile on the database it placed, the top on its netlist. They are two
+# targets, so that the top's run goes beside the tile's flow.
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(TILE)/3_1_global.odb
 	signoff run signoff/rtu_tile.toml --early $(TILE)/3_1_global.odb --out build/flow_early_tile
+
+ci-early-top: $(TOP)/1_synth.v
 	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/flow_early_top
 
 # MODEL AND RTL CHECKS
@@ -313,7 +319,8 @@ function:
 	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function
 
-ci: model-test lint units unit-tile unit-top function ci-flow ci-early
+# The longest jobs come first, so that make starts them at once.
+ci: function ci-flow ci-early model-test lint units unit-tile unit-top
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own scripts. Every step runs,
