@@ -26,6 +26,8 @@ module rtu_fill_queue
   // PORT REGISTER
   // Only the tag and the 440 node bits that the tiles use are kept. The rest of the word is reserved or
   // rewritten on the way into the bank. Fills that arrive while the block is in reset are dropped.
+  // The tag and word load in every cycle and are read only with the valid bit. An enable from l1_fill_valid
+  // would fan out to all 472 flops within the port's input budget.
   logic port_valid_q;
   logic [31:0] port_tag_q;
   logic [NODE_DATA_BITS-1:0] port_data_q;
@@ -39,10 +41,8 @@ module rtu_fill_queue
   end
 
   always_ff @(posedge clk) begin
-    if (l1_fill_valid) begin
-      port_tag_q <= l1_fill_tag;
-      port_data_q <= {l1_fill_data[447:128], l1_fill_data[119:0]};
-    end
+    port_tag_q <= l1_fill_tag;
+    port_data_q <= {l1_fill_data[447:128], l1_fill_data[119:0]};
   end
 
   // QUEUE

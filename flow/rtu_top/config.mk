@@ -26,8 +26,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Each user leaves some of the queue's outputs unread (the fill queue reads only the next head). Merged into its
 # user, the queue loses the multiplexers behind them.
 export SYNTH_FLATTEN_MODULES = rtu_fifo
-# The L1 port's ready and fill strobe load the request and fill registers straight from their pins.
-export SYNTH_PORT_ENABLES = rtu_miss_queue:l1_req_ready rtu_fill_queue:l1_fill_valid
+# The L1 port's ready loads the request registers straight from its pin.
+export SYNTH_PORT_ENABLES = rtu_miss_queue:l1_req_ready
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
