@@ -28,11 +28,16 @@ The first pass to GDS asked for these last changes, each from the report line gi
      - the same fault, seen in RTL runs from all ones and from random starts, which stop at the first edge
 
    * - 9f21e3a
-     - synthesis only, the RTL unchanged: the registers that ``l1_req_ready`` and ``l1_fill_valid`` load keep their
-       multiplexer and get no clock gate (``SYNTH_PORT_ENABLES``), 73 request and 513 fill flops in all
+     - synthesis only, the RTL unchanged: the registers that ``l1_req_ready`` loads keep their multiplexer and get
+       no clock gate (``SYNTH_PORT_ENABLES``), the 73 flops of the request port
      - the sixth pass's global route (``top_route_6``): ``l1_req_ready -> clock_gate_1502`` and ten more gate
-       enables, depth 3, -119.5 to -170.8 ps; ``l1_fill_valid -> clock_gate_724`` and others, depth 4, -15.7 to
-       -43.9 ps
+       enables, depth 3, -119.5 to -170.8 ps
+   * - 5796740
+     - the fill port's tag and word registers load in every cycle, and only the valid bit is registered from
+       ``l1_fill_valid``
+     - the sixth pass's global route: ``l1_fill_valid -> clock_gate_724`` and others, depth 4, -15.7 to -43.9 ps;
+       kept out of clock gating by synthesis instead, the strobe drove 513 multiplexers through a chain of six
+       ``BUFx16f`` and missed by 64.0 ps at placement (``3_3_place.paths.rpt`` at 9f21e3a)
 
 The port changes cost one cycle of fill latency. The bench on the frozen RTL passes all twelve runs, with 1,504 node
 tests per thousand cycles against the target of 1,500 (1,516 before) and 23 cycles from a root fill to its child's
