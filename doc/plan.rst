@@ -192,10 +192,11 @@ most the few gates of their enables and valid bits. The scan ports are timed in 
      - none
    * - ``l1_req_ready``
      - request port register and skid valid bit
-     - up to two gate levels into the port register's enables and the skid valid bit
+     - up to two gate levels into the port register's load multiplexers and the skid valid bit, with no clock gate
+       (synthesis keeps these registers out of clock gating)
    * - ``l1_fill_valid``, ``l1_fill_tag``, ``l1_fill_data``
      - fill port register, ahead of the fill queue
-     - the enable of the tag and data
+     - none; the tag and data load in every cycle and are read only with the valid bit
    * - ``tri_req_valid``, ``tri_req_data``
      - triangle request register
      - none
