@@ -196,7 +196,7 @@ most the few gates of their enables and valid bits. The scan ports are timed in 
        (synthesis keeps these registers out of clock gating)
    * - ``l1_fill_valid``, ``l1_fill_tag``, ``l1_fill_data``
      - fill port register, ahead of the fill queue
-     - none; the tag and data load in every cycle and are read only with the valid bit
+     - none, since the tag and data load in every cycle and are read only with the valid bit
    * - ``tri_req_valid``, ``tri_req_data``
      - triangle request register
      - none
