@@ -300,6 +300,9 @@ include tests/units/units.mk
 # The project's own sign-off scripts, one file for each group.
 include $(wildcard checks/*.mk)
 
+# The hand-off views of both levels.
+include flow/handoff.mk
+
 unit-tile:
 	$(MAKE) --no-print-directory -C tests/units/tile smoke
 
