@@ -28,14 +28,10 @@ read_spef $build_dir/$design.spef
 # CONSTRAINTS
 # As sign-off reads them for the mode, drivers included, with the tree built. The port budgets then name the
 # register nearest the mean clock arrival at all three corners as their reference pin.
+# The timer has no utl::error, so the check's stop on an unmatched name comes back here as an error.
 set clock_tree_built 1
-sta::redirect_string_begin
-read_sdc $project_dir/constraints/$design.sdc
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
-if {[llength $unmatched]} {
-    puts "Error: the constraints name objects that do not exist: [join $unmatched {; }]"
+if {[catch read_constraints message]} {
+    puts "Error: the constraints name objects that do not exist ($message)"
     exit 1
 }
 set_propagated_clock [all_clocks]
