@@ -59,7 +59,7 @@ endef
 .PHONY: FORCE tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-cts \
 	tile-route-global tile-route tile-route-repair tile-final tile-gds tile-views tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-cts top-route-global \
-	top-route top-final top-gds top-views top-bumps \
+	top-route top-route-repair top-final top-gds top-views top-bumps \
 	check-tile check-top check-selftest early-tile early-top ci-flow ci-early ci-early-tile ci-early-top clean-tile \
 	clean-top
 FORCE:
@@ -166,6 +166,7 @@ top-place: $(TOP)/3_3_place.odb
 top-cts: $(TOP)/4_1_cts.odb
 top-route-global: $(TOP)/5_1_route_global.odb
 top-route: $(TOP)/5_2_route.odb
+top-route-repair: $(TOP)/5_3_route_repair.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/rtu_top.lef $(TOP)/rtu_top_slow.lib $(TOP)/rtu_top_typical.lib $(TOP)/rtu_top_fast.lib
@@ -206,6 +207,11 @@ $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
 	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) $(CONGESTION_KEY))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE
 	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON) $(ROUTE_KEY))
+# The route repair, an ECO on the routed top, is not yet in the chain: it has been run once, to its router, on a copy
+# of the sixth pass's route (runs/top_route_7.rst).
+$(TOP)/5_3_route_repair.odb: $(TOP)/5_2_route.odb FORCE
+	$(call stage,rtu_top,route_repair,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) flow/common/vt.tcl flow/common/extraction.tcl \
+		flow/rtu_top/extract.tcl)
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE
 	$(call stage,rtu_top,final,$@,$<,$(TOP_COMMON) flow/common/final.tcl flow/common/names.tcl)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE

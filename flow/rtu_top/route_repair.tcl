@@ -1,0 +1,262 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/common/vt.tcl
+source $project_dir/flow/common/extraction.tcl
+source $project_dir/flow/rtu_top/setup.tcl
+source $project_dir/flow/rtu_top/clock_taps.tcl
+source $project_dir/flow/rtu_top/port_registers.tcl
+
+# Each instance's master without its threshold flavour, since the flavours share one layout, with its place.
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] \
+            [list [regsub {_(L|R|SL)$} [[$inst getMaster] getName] ""] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        dict set nets [$net getName] [lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]]
+    }
+    return $nets
+}
+
+# Prints the figures that the repair is judged by, writes the worst paths to file and returns the figures.
+proc report_repair {label file} {
+    # A path end lives only until the next search, so each slack is read at once.
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1] 0] slack]
+    set figures [dict create setup $setup hold $hold \
+        setup_endpoints [sta::endpoint_violation_count max] hold_endpoints [sta::endpoint_violation_count min] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+    puts [format "route repair, %s: setup %.1f ps at SS, hold %.1f ps at FF, %d setup and %d hold endpoints failing,\
+        %d slew and %d capacitance violations" $label {*}[dict values $figures]]
+    report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $file
+    report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -violators >> $file
+    return $figures
+}
+
+# EXTRACTION
+# Extraction rewrites the wires of the database that it reads, so the routed top is extracted in a session of its
+# own and this one reads the SPEF.
+exec env EXTRACT_STAGE=5_2_route openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    $project_dir/flow/rtu_top/extract.tcl >@ stdout 2>@ stderr
+
+load_stage 5_2_route $top_macros
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTED WIRES
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read, so
+# the constraints are read again once the wires are annotated.
+read_extracted_spef $build_dir/5_2_route.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set before [report_repair before $build_dir/5_3_route_repair.before.rpt]
+
+# ROUTER REPORT
+set report [open $build_dir/5_2_route.drc.rpt]
+set router_report [read $report]
+close $report
+dict set before router [regexp -all {violation type:} $router_report]
+set violation_nets [dict create]
+foreach {match name} [regexp -all -inline {net:([^ \n]+)} $router_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 75 "net $name of the router's report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set violation_nets [$net getName] 1
+    }
+}
+
+set cells_before [placed_cells]
+set pins_before [net_pins]
+
+# TAPS ON THE EXTRACTED CLOCK
+# Neither the tree's M5 estimate nor the global route's wires give the routed clock: the sixth pass's extracted
+# taps lay from 595.7 to 719.5 ps at SS against 622.5 ps at the tiles' registers (top_route_7). Each root's delay
+# buffers are set once more from the extracted arrivals, and the nets that change are routed again below.
+set offsets [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clock_tap_*_port [$inst getName]]} {
+        dict set offsets [$inst getName] {slow 35.0 fast 22.0}
+    }
+}
+set tap_report $build_dir/5_3_route_repair.clock.rpt
+file delete $tap_report
+report_tap_means [tap_means] $tap_report extracted
+set tap_changes [trim_taps [tap_means] $offsets]
+
+# SLEW AND CAPACITANCE
+# From here on the resizer times the nets that it changes on incremental global routes, from the guides in the
+# database.
+est::set_parasitics_src detailed_routing
+if {![grt::have_routes]} {
+    utl::error FLW 76 "the routed top has no global route guides"
+}
+repair_design -verbose
+
+# HOLD AT THE CAPTURE PINS
+# A delay cell goes at the pin of each register or macro whose hold slack at FF is under the margin, so that the
+# cell delays that endpoint alone. Each pin gets the smallest cell whose delay at FF covers the shortfall, or the
+# largest that its setup slack pays for at SS. The delays are the kit's at about 2 fF and 20 ps of slew.
+set hold_margin 5.0
+set delay_cells {
+    HB1xp67_ASAP7_75t_R 13 26
+    HB2xp67_ASAP7_75t_R 20 40
+    HB3xp67_ASAP7_75t_R 28 56
+    HB4xp67_ASAP7_75t_R 36 73
+}
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+set hold_buffers 0
+set setup_bound [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[sta::sta_to_db_pin $pin] ne "NULL" && ![dict exists $setup_bound [get_full_name $pin]]} {
+            lappend short [list $pin [get_property $path slack]]
+        }
+    }
+    puts "hold: round $round, [llength $short] pins under $hold_margin ps at FF"
+    if {![llength $short]} break
+    foreach entry $short {
+        lassign $entry pin slack
+        set room [get_property $pin slack_max]
+        set chosen ""
+        foreach {cell fast slow} $delay_cells {
+            if {$slow > $room} break
+            set chosen $cell
+            if {$fast >= $hold_margin - $slack} break
+        }
+        if {$chosen eq ""} {
+            dict set setup_bound [get_full_name $pin] 1
+            continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell $chosen -load_pins $pin \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr hold_buffers
+    }
+}
+set_dont_use $hold_cells
+puts "hold: $hold_buffers delay cells, [dict size $setup_bound] pins left short for want of setup slack"
+if {[dict size $setup_bound]} {
+    utl::warn FLW 77 "hold: no setup slack for a delay cell at [lrange [dict keys $setup_bound] 0 9]"
+}
+
+# SETUP
+# Bounded, as at global route.
+repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
+limit_slvt 0.24 50
+
+# LEGALISATION
+# Only new and resized cells may move, so every other placed cell is locked meanwhile.
+set cells_after [placed_cells]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $cells_before $name] 0] eq [lindex [dict get $cells_after $name] 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# Every net with a pin on a new, resized or moved cell, or whose pins changed, loses its wires, as does every net
+# that the router's report names. The guides come from the incremental global route.
+set changed $violation_nets
+dict for {name cell} [placed_cells] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "route repair: [dict size $changed] nets to route, $destroyed of them with wires destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_route_repair.congestion.rpt -verbose
+
+# DETAILED ROUTE
+# A pin without an access point (DRT-1231) stops the router. A second route in this session would route the whole
+# top again from its guides, so the stage stops and names the pins.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build_dir/5_3_route_repair.drc.rpt -droute_end_iter 5 -verbose 1} \
+    message]
+set messages [utl::teeStringEnd]
+if {$failed} {
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+        set pin
+    }]
+    utl::error FLW 78 "the repair route stopped ($message), pins without access: $pins"
+}
+set violations [detailed_route_num_drvs]
+if {$violations} {
+    utl::warn FLW 79 "the router left $violations violations, listed in $build_dir/5_3_route_repair.drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    utl::error FLW 80 "unrouted nets after the route repair"
+}
+check_placement -verbose
+
+save_stage 5_3_route_repair
+
+# TIMING ON THE NEW WIRES
+# The database is saved, so it is extracted in this session.
+set names [plain_names]
+write_extracted_spef $build_dir/5_3_route_repair.spef
+restore_names $names
+read_extracted_spef $build_dir/5_3_route_repair.spef
+read_constraints
+set_propagated_clock [all_clocks]
+set after [report_repair after $build_dir/5_3_route_repair.rpt]
+report_tap_means [tap_means] $tap_report "after the repair ($tap_changes tap buffers)"
+dict set after router $violations
+report_failing_groups $build_dir/5_3_route_repair.paths.rpt
+
+set report [open $build_dir/5_3_route_repair.rpt a]
+puts $report "\nroute repair: $hold_buffers hold delay cells, [dict size $changed] nets routed again\n"
+puts $report [format "%-36s %10s %10s" figure before after]
+foreach {key label} {setup "setup WNS at SS (ps)" hold "hold WNS at FF (ps)" setup_endpoints "failing setup endpoints"
+        hold_endpoints "failing hold endpoints" slew "slew violations" capacitance "capacitance violations"
+        router "router violations"} {
+    puts $report [format "%-36s %10.1f %10.1f" $label [dict get $before $key] [dict get $after $key]]
+}
+close $report
