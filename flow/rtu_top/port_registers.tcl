@@ -85,6 +85,7 @@ proc repair_port_hold {names margin rounds parasitics} {
         detailed_placement
         if {$parasitics eq "global_routing"} {
             global_route -end_incremental
+            estimate_parasitics -placement
         }
         estimate_parasitics -$parasitics
     }

@@ -40,6 +40,9 @@ global_route -start_incremental
 set changed [trim_taps $means $offsets]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_route_global.taps.rpt -verbose
+# Edits made outside the resizer leave their nets marked stale, which only a placement estimate clears, and the
+# resizer then stops with EST-0104. The global route's estimate follows.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_tap_means [tap_means] $build_dir/5_1_route_global.clock.rpt "taps trimmed ($changed buffers)"
 
