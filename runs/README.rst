@@ -109,3 +109,9 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - a clock pin over the middle channel and stronger leaf gates cut the insertion delay by 200 ps and leave no
        clock pin over the slew limit at the tree stage; the top routes to 12 violations in six router passes; the L1
        fill port's input budget cannot hold the hold buffers that the derates on the insertion ask for at FF
+   * - ``top_route_7.rst``
+     - ``rtu_top``
+     - the L1 ports' registers leave clock gating and the fill port loads every cycle; input port registers on early
+       roots with their hold cells at the ``D`` pins take the fill port out of the failing paths; the top reaches
+       global route at -33.8 ps and -6.9 ps; neither the tree's estimate nor the global route shows the extracted
+       clock's spread across the taps, so the taps are trimmed again in a route repair stage on extracted wires
