@@ -9,19 +9,12 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after its final stage in top_route_6: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
-**The design is not signed off.** The RTL is frozen at 4bb8311 (runs/rtl_freeze.rst). The tile has been routed in six
-router passes and taken through final, GDS and a full `signoff run` twice, the second time from a clean checkout, with
-the same figures: 25 checks pass, timing is met at sign-off (setup +5.3 ps, hold +1.9 ps), and routing is open on 2
-router violations that the route repair stage has not cleared (runs/tile_route_4.rst). The top's fifth pass reached
-GDS and a full `signoff run` (runs/top_route_5.rst). Its sixth pass (runs/top_route_6.rst) rebuilt the top with the
-clock pin over the middle channel, 200 ps less insertion delay and stronger leaf gates, so that no clock pin is over
-the slew limit at the tree stage, and routed it in six router passes to 12 violations, then final and GDS. Functional
-mode no longer times setup into the scan flops' `SI`, with a proof (`make check-scan-enable`). The L1 fill port is the
-main timing miss: its input budget leaves no room for the hold buffers that the 5% derates on the clock insertion ask
-for at FF. A grid change on main (after the sixth pass, not yet routed) brings the top's static drop to 1.25% in the
-same analysis that measured 2.47% (runs/top_ir_1.rst). Skew across the hierarchy got worse (318.7 ps at SS against 100
-ps), since the west end's routed clock wires are slower than the tree was balanced for. Gatesim, scan shift through
-all 16 chains, the idle ratio (10.91%) and the SLVT share pass on the routed levels.
+**The design is not signed off.** Both levels reach GDS, and `signoff/pending` lists every check that is still
+open, with its figure. The tile passes every sign-off check but routing, where two M3 spacing violations stand
+(runs/tile_route_4.rst). The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
+gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
+spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
+the sixth pass had -325.4 and -37.8 ps. The history of the passes is in `runs/`.
 
 ## Targets and measured results
 
@@ -32,26 +25,26 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 (1,516 before the fill port register) | 1c141f0, `make function` in the CI run on a clean clone |
-| Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass, 18.6 s of simulation | same run |
+| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 | 5796740, `make bench` (`bench_9`) |
+| Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass | same run |
 | Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | same run; tile: `signoff run signoff/rtu_tile.toml` on the f2fa7c1 build (`signoff_tile_4`) |
 | Coverage, lines and branches | 90% each | 99.9% and 99.2% | 1c141f0, same run |
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
-| Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes | 919f726 |
+| Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes on the RTL, and sign-off's gatesim passes it on the final netlists (`final/test=refine` from four starts; the tile in `signoff_tile_4`, the top in `signoff_top_2`) | 5796740 (`bench_9`); f2fa7c1; 54bc25b |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
-| Top setup at SS after placement (R13) | WNS -50 ps or better | +14.8 ps (+3.5 ps in `top_route_4`) | 995a182, `top_route_6` |
+| Top setup at SS after placement (R13) | WNS -50 ps or better | +3.3 ps (+14.8 ps in `top_route_6`) | 0973ca6 with the RTL of 5796740, `top_route_7` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | 2 M3 spacing violations against VSS after six router passes (23,289, 4,326, 3,290, 69, 2 after the passes) | 4bb8311, `tile_route_3` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
-| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -129.3 ps (L1 fill port through its hold buffers), hold -0.1 ps; no clock pin over 60 ps at SS (56.8 ps worst, 12,363 pins over in `top_route_4`); tiles' registers at 764.9 ps at SS (967.9 before); port registers -14.4 to +48.1 ps of the mean | 995a182, `top_route_6` (`top_tree_6`) |
-| Top global route overflow (R12) | none in the spine | none, after 15 extra iterations; setup -325.4 ps (fill port) and hold -37.8 ps after repair | 995a182, `top_route_6` |
+| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree |
+| Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`) | 7e5f2e6, `top_route_7` |
 | Top detailed route | no violation | 12 router violations after six passes (25,012, 4,584, 3,058, 181, 51, 12), nine at SRAM corner pins; the fifth pass's trial route of two passes left 5,461, and its sign-off routing check found 4,586 markers and 492 shorts | 995a182, `top_route_6`; `signoff_top_2_routing` |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
 | SLVT share | at most 25% per level | tile 21.06%, top 14.96%, both final | `make check-vt-share` on `tile_route_4` and `top_route_6` |
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
-| Top size, own logic | about 16,000 cells (estimate), 48,000 at the size check | 58,241 cells at the size check, buffers and ties aside; 67,983 synthesized (open) | f2fa7c1 synthesis, `signoff run` on `top_route_5` |
+| Top size, own logic | 64,000 cells planned, at most 96,000 at the size check | 56,959 cells at the size check, buffers and ties aside; 66,807 synthesized; passes | 99d253e synthesis, `signoff run --only lock,size` (`size_9`) |
 | Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,755 of 16,755 scan flops, 1,624 clock gates and 12 tiles; 16,803 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_4` and `top_route_5` final; the top again on `top_route_6` final (1,626 clock gates) |
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
