@@ -27,8 +27,8 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 |---|---|---|---|
 | Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 | 5796740, `make bench` (`bench_9`) |
 | Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass | same run |
-| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | same run; tile: `signoff run signoff/rtu_tile.toml` on the f2fa7c1 build (`signoff_tile_4`) |
-| Coverage, lines and branches | 90% each | 99.9% and 99.2% | 1c141f0, same run |
+| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | RTL of 5796740, `make function` (`function_9`); tile: `signoff_tile_4` |
+| Coverage, lines and branches | 90% each | 99.9% and 99.2% | RTL of 5796740, `function_9` |
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes on the RTL, and sign-off's gatesim passes it on the final netlists (`final/test=refine` from four starts; the tile in `signoff_tile_4`, the top in `signoff_top_2`) | 5796740 (`bench_9`); f2fa7c1; 54bc25b |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
