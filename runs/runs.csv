@@ -47,3 +47,4 @@ top_route_7,rtu_top,5_1_route_global,-33.8,-1117.9,-6.9,0,,65,,208942,64,7e5f2e6
 size_9,rtu_top,signoff --only lock size (99d253e synthesis),,,,,,,66807,,3,size passes: 56959 cells at the check (buffers and ties aside; at most 96000) against the corrected 64000 planned; 66807 synthesized; pending row removed
 bench_9,rtu_top,signoff --only lock design bench (5796740),,,,,,,,,5,12 of 12 bench runs pass on the RTL with the fill port loading every cycle; 1504 node tests per kcycle; 23 cycles from a root fill to its child's request
 function_9,rtu_top,signoff --only lock design bench coverage mutants -j 3 (RTL of 5796740),,,,,,,,,41,all pass: bench 12 of 12; coverage lines 99.9% and branches 99.2%; mutants 96.7% (29 of 30) and 75% (15 of 20); beside the top's detailed route at low priority
+top_route_7_drt,rtu_top,5_2_route (six router passes),,,,,0,65,,209215,73,0973ca6 and 7e5f2e6; router 37463 5132 3475 123 2 0 violations in 72.6 min at twelve threads; peak 12.4 GB

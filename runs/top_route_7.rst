@@ -135,3 +135,37 @@ saved stage's worst groups are the node buffer's ``late_valid_q`` into the rows'
 endpoints), the rows' ``buffer_count_q`` into ``message_q`` (-8.4 ps) and ``l1_req_ready`` into the request registers
 (-5.0 ps). ``late_valid_q`` also drives the node buffer's multiplexers at 425 ps of slew (limit 320 ps), left after
 the hold repair's incremental route. Hold is -6.9 ps on a scan path into the fill port's registers.
+
+Detailed route
+--------------
+
+The router ran six passes at twelve threads (``TOP_ROUTE_ITERATIONS=5``) in 72.6 minutes, with 12.4 GB at its peak,
+and left no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``top_route_6``
+     - 25,012
+     - 4,584
+     - 3,058
+     - 181
+     - 51
+     - 12
+   * - this pass
+     - 37,463
+     - 5,132
+     - 3,475
+     - 123
+     - 2
+     - 0
+
+The first pass met more violations than the sixth pass's, and the later passes cleared them. None was left at the
+SRAMs' corner pins or against the VSS via pads.
