@@ -169,3 +169,13 @@ and left no violation:
 
 The first pass met more violations than the sixth pass's, and the later passes cleared them. None was left at the
 SRAMs' corner pins or against the VSS via pads.
+
+Final stage and GDS
+-------------------
+
+The final stage reports on placement estimates: setup -39.0 ps (``rst_n`` into the reset pipe's first stage, then
+``l1_req_ready`` into the request registers at -27.3 ps) and hold -40.3 ps at FF on the fill port. Its worst hold
+path passes two ``BUFx4_ASAP7_75t_SL`` named ``port_hold_*``: the hold cells that the tree stage put at the ``D``
+pins as ``HB4xp67`` were resized by the global route's setup repair, which runs ahead of its hold repair, and so lost
+most of their delay. The hold cells at the ports need to be kept from setup repair (``set_dont_touch``), or setup
+repair must not resize them. The GDS merges the twelve tiles and the kit's cells (253 cells below ``rtu_top``).

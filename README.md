@@ -7,7 +7,7 @@ hit. Twelve copies of one hardened tile (`rtu_tile`) hold four rays each with th
 stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray state (four 128x64), stack spill (two
 256x64), the spine that feeds the tiles, and the scheduler, L1 and triangle links.
 
-![Top after its final stage in top_route_6: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
+![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
 **The design is not signed off.** Both levels reach GDS, and `signoff/pending` lists every check that is still
 open, with its figure. The tile passes every sign-off check but routing, where two M3 spacing violations stand
@@ -39,7 +39,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +5.3 ps at SS, hold +1.9 ps at FF; port skew 17.7 ps of 50 | 3464332 (`signoff_tile_3`), repeated on the clean rebuild at f2fa7c1 (`signoff_tile_4`) |
 | Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree |
 | Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`) | 7e5f2e6, `top_route_7` |
-| Top detailed route | no violation | 12 router violations after six passes (25,012, 4,584, 3,058, 181, 51, 12), nine at SRAM corner pins; the fifth pass's trial route of two passes left 5,461, and its sign-off routing check found 4,586 markers and 492 shorts | 995a182, `top_route_6`; `signoff_top_2_routing` |
+| Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
 | SLVT share | at most 25% per level | tile 21.06%, top 14.96%, both final | `make check-vt-share` on `tile_route_4` and `top_route_6` |
