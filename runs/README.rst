@@ -115,3 +115,7 @@ top-level figures rest on the tile's abstract from its placed database, so they 
        roots with their hold cells at the ``D`` pins take the fill port out of the failing paths; the top reaches
        global route at -33.8 ps and -6.9 ps; neither the tree's estimate nor the global route shows the extracted
        clock's spread across the taps, so the taps are trimmed again in a route repair stage on extracted wires
+   * - ``tile_route_5.rst``
+     - ``rtu_tile``
+     - the tile's two M3 violations come from the ground strap's M3 via pads, 3 nm off the M3 track grid; the M5
+       offset moves them onto the grid, at both levels

@@ -14,7 +14,8 @@ open, with its figure. The tile passes every sign-off check but routing, where t
 (runs/tile_route_4.rst). The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
 gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
 spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
-the sixth pass had -325.4 and -37.8 ps. The history of the passes is in `runs/`.
+the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The history of the passes is in
+`runs/`.
 
 ## Targets and measured results
 
