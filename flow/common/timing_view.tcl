@@ -29,17 +29,21 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 
-# Drivers whose net has no load (the tree's dummy loads, unused outputs) have no wire and need no parasitics.
+# Drivers whose net has no load (the tree's dummy loads, unused outputs, unread inputs) have no wire and need no
+# parasitics. A top-level port has the name of its net.
 set missing {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
         lappend missing $name
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
