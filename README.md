@@ -64,7 +64,7 @@ Open items are listed in `signoff/pending` and in the run records.
 - `doc/interface.rst`: ports, packets, configuration registers and the ordering of requests that meet.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/integration.rst`: outline, pins, supplies and bumps, clock, port budgets, reset and scan for the chip that
-  places the block, and what its figures rest on.
+  places the block, and what its figures rest on (as of `top_route_6`).
 - `runs/`: the runs table (`runs.csv`) and a record of each run that decided something.
 
 ## Test command
@@ -81,7 +81,9 @@ Other targets: `make model` (tests and case regeneration), `make bench`, one tar
 ... `tile-place`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, and the same
 `top-` stages, `top-views` included), `make check-tile`, `make check-top`, and the project's own checks (`check-scan-tile`, `check-scan-top`,
 `check-scan-enable`, `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
-self-test). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
+self-test). `make handoff` writes the hand-off views of both levels (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
+and the SDC of each mode) into `build/handoff` and reads each back. `make top-route-repair` runs the top's route
+repair, an ECO on the routed database, which is not yet ahead of the final stage. `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
 runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
 `TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
 violations and is keyed apart from a full route (an empty value routes until the router is done). They default to 5
