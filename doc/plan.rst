@@ -365,6 +365,8 @@ of columns whose pins (the macro's west edge as drawn, on M4) face the register 
 column of each pair is mirrored (MY). The bank registers sit in that channel and the crossbar at the head of the spine.
 The four ray-state SRAMs are stacked above the spine's middle and the two spill SRAMs below it, in one R0 column at the
 east end with their pins facing the east-end logic. An 8.64 um gap between the two stacks carries the triangle link.
+SRAMs stacked in one column stand one M4 track (48 nm) apart. Each one's ``rd_out[0]`` pin lies 48 nm above its lower
+edge, and abutted it would face the M4 obstruction of the SRAM below, where wide metal needs 72 nm.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +394,7 @@ The top's grid has M1 and M2 rails and M5 and M6 straps for its own cells, M7 st
 the tiles and join their M6 straps, M8 straps on a 5.4 um pitch and M9 straps 50 um apart for each net, on which the
 bumps land. The nearest VDD straps on M9 stand 32 to 38 um in from the east and west edges, so the cells and SRAMs
 there are fed sideways on M8, which carries no signals. The SRAMs' M4 supply bars are joined from M5 straps of their
-own that run over each SRAM's full height, on a 5.4 um pitch and on 2.7 um over the four abutted ray-state SRAMs, which
+own that run over each SRAM's full height, on a 5.4 um pitch and on 2.7 um over the four stacked ray-state SRAMs, which
 draw about 23 mA from one column. Signals route on M2 to M7. The tiles' views block M1 to M6, so M7 alone crosses the
 tiles.
 
