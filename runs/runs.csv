@@ -49,3 +49,4 @@ bench_9,rtu_top,signoff --only lock design bench (5796740),,,,,,,,,5,12 of 12 be
 function_9,rtu_top,signoff --only lock design bench coverage mutants -j 3 (RTL of 5796740),,,,,,,,,41,all pass: bench 12 of 12; coverage lines 99.9% and branches 99.2%; mutants 96.7% (29 of 30) and 75% (15 of 20); beside the top's detailed route at low priority
 top_route_7_drt,rtu_top,5_2_route (six router passes),,,,,0,65,,209215,73,0973ca6 and 7e5f2e6; router 37463 5132 3475 123 2 0 violations in 72.6 min at twelve threads; peak 12.4 GB
 top_route_7_final,rtu_top,6_final,-39.0,-549.2,-40.3,0,0,65,,209215,4,final report on placement estimates; rst_n into the reset pipe and l1_req_ready into the request registers; hold on the fill port through port hold cells that setup repair resized to BUFx4; GDS 253 cells below rtu_top
+ci_9,both,.ci/run on a clean clone of cf8c16c with an empty HOME,,,,,,,,,16,passed in 16 min 20 s with SIGNOFF_JOBS=3 at low priority beside the top's sign-off run (-j 4) and a tile route at three threads
