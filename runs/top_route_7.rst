@@ -179,3 +179,11 @@ path passes two ``BUFx4_ASAP7_75t_SL`` named ``port_hold_*``: the hold cells tha
 pins as ``HB4xp67`` were resized by the global route's setup repair, which runs ahead of its hold repair, and so lost
 most of their delay. The hold cells at the ports need to be kept from setup repair (``set_dont_touch``), or setup
 repair must not resize them. The GDS merges the twelve tiles and the kit's cells (253 cells below ``rtu_top``).
+
+Not run
+-------
+
+``signoff run signoff/rtu_top.toml --only slack,clocks,electrical,routing -j 4`` was started on this pass's final
+database after its GDS and had not reported when the session's work landed, so this pass has no sign-off figures
+yet. Flat timing, skew across the hierarchy, the static drop on the new grid, drc and lvs were not run on it. The
+route repair stage was not run on this pass's route.
