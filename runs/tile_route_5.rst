@@ -44,14 +44,17 @@ route, at three threads, had these violations after each pass when this record w
    * - Pass
      - 0
      - 1
-     - 2 to 5
+     - 2
+     - 3 to 5
    * - ``tile_route_3`` and ``tile_route_4``
      - 23,289
      - 4,326
-     - 3,290, 69 (177), 2 (69), 2
+     - 3,290
+     - 69 (177), 2 (69), 2
    * - new grid
      - 23,255
      - 3,953
+     - 2,879
      - not finished
 
 Whether the route ends clean is not known yet, and the tile has not been rebuilt with the change. The next build
