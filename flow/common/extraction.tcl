@@ -2,13 +2,15 @@
 # The flat names hold '/', escaped brackets and dots, which the timer's SPEF reader splits or keeps escaped, so their
 # parasitics would match no net or pin of this session. Every such net and instance takes a name made from its
 # database id while a SPEF is written or read, so that a session that loads the same database gives the same names.
-# A port's own net keeps the port's name.
+# A port's own net keeps the port's name. A net that shares its name with an instance is renamed too, since the
+# reader takes the net's inner nodes (NET:N) for that instance's pins (STA-1652 on the top's early clock roots).
 proc plain_names {} {
     set block [ord::get_db_block]
     set names {}
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[regexp {^[A-Za-z0-9_]+$} $name] || $name in [lmap port [$net getBTerms] {$port getName}]} continue
+        if {$name in [lmap port [$net getBTerms] {$port getName}]} continue
+        if {[regexp {^[A-Za-z0-9_]+$} $name] && [$block findInst $name] eq "NULL"} continue
         set plain spef_net_[$net getId]
         if {[$block findNet $plain] ne "NULL"} {
             utl::error FLW 70 "net $name cannot be named $plain, since that net exists"
