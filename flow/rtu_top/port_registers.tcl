@@ -52,12 +52,20 @@ proc input_port_registers {} {
 # a round, until none is left short. Left to the resizer, the buffer went next to the port, and one drove 31.8 fF
 # across the west end at 0.76 ns of slew, which cost the fill port 380 ps at SS (top_route_6). After global route,
 # each round routes its new nets incrementally and times them on the routes.
+# The cells are kept from the resizer (dont touch, which the database keeps), since the global route's setup repair
+# resized the tree stage's HB4xp67 to BUFx4_SL, and the fill port then missed hold at FF by 40 ps (top_route_7). The
+# numbering goes on from the cells of an earlier stage.
 proc repair_port_hold {names margin rounds parasitics} {
     global port_hold_buffers
+    set block [ord::get_db_block]
     if {![info exists port_hold_buffers]} {
         set port_hold_buffers 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^port_hold_(\d+)$} [$inst getName] match index]} {
+                set port_hold_buffers [expr {max($port_hold_buffers, $index + 1)}]
+            }
+        }
     }
-    set block [ord::get_db_block]
     for {set round 0} {$round < $rounds} {incr round} {
         set short {}
         set worst 1e30
@@ -80,6 +88,7 @@ proc repair_port_hold {names margin rounds parasitics} {
             insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
                 -buffer_name port_hold_$port_hold_buffers -net_name port_hold_net_$port_hold_buffers
+            [$block findInst port_hold_$port_hold_buffers] setDoNotTouch 1
             incr port_hold_buffers
         }
         detailed_placement
@@ -114,4 +123,16 @@ proc place_port_buffers {} {
         incr moved
     }
     puts "port buffers: $moved moved onto their pins"
+}
+
+# The port hold cells of a database saved before they were kept from the resizer.
+proc keep_port_hold {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match port_hold_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port hold: $kept cells kept from the resizer"
 }

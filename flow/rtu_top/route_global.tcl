@@ -5,6 +5,7 @@ source $project_dir/flow/rtu_top/clock_taps.tcl
 source $project_dir/flow/rtu_top/port_registers.tcl
 load_stage 4_1_cts $top_macros
 set_dont_use $dont_use_cells
+keep_port_hold
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE

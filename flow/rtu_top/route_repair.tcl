@@ -50,6 +50,7 @@ exec env EXTRACT_STAGE=5_2_route openroad -no_init -no_splash -exit -threads $::
 
 load_stage 5_2_route $top_macros
 set_dont_use $dont_use_cells
+keep_port_hold
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
