@@ -180,10 +180,69 @@ pins as ``HB4xp67`` were resized by the global route's setup repair, which runs 
 most of their delay. The hold cells at the ports need to be kept from setup repair (``set_dont_touch``), or setup
 repair must not resize them. The GDS merges the twelve tiles and the kit's cells (253 cells below ``rtu_top``).
 
+Route repair on a copy of this route
+------------------------------------
+
+The route repair stage was tried on a copy of this pass's routed database and SPEF, at six threads, with the tiles'
+views of ``tile_route_4``. It reads the extracted parasitics in full once nets named like an instance take plain
+names in the SPEF (b7b0924, from ``STA-1652`` on the early roots' ``clock_tap_*`` nets). Before any change, on the
+extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Extracted, before repair
+   * - setup at SS
+     - -120.3 ps on 259 endpoints, ``u_node_buffer/late_valid_q[1]`` into ``g_row[1]``'s ``node_head_data_q[307]``
+   * - hold at FF
+     - -21.9 ps on 125 endpoints, the fill queue's head word into the node buffer SRAMs' ``wd_in``
+   * - slew over 0.32 ns, load over 92 fF
+     - 1,073 pins, 11 pins
+   * - taps' registers against their targets
+     - +13.5 to -30.8 ps, with the tiles' registers at 690.2 ps at SS and 437.1 ps at FF
+
+The worst setup path launches at 735.0 ps and is captured at 636.2 ps, so about 100 ps of its miss is skew inside
+one tap's routed branch, with an ``AO21x1`` driving 25.7 fF at 295 ps of slew on top of it. The worst hold path is
+captured by an SRAM whose clock arrives 97 ps late at FF. The trim added six delay buffers. The slew repair found 775
+violations and resized 207 cells and inserted 215 buffers, the hold repair put 428 delay cells at capture pins with
+none left, and setup repair went from -72.6 to +0.2 ps, timing the changed nets on their Steiner estimates. The
+legaliser moved a cell 23.8 um at most, and the incremental global route rerouted 1,214 nets. The detailed router
+then had 1,686 nets to route after 1,035 wires were taken out. Its pin access took 8 minutes, and its first pass
+was running when the machine stopped, so the stage has no figures after repair.
+
+Three starts of this trial failed before that one, each at a cause that is now fixed in the script:
+
+- With the resizer on the global route's parasitics and a full global route of the routed top, some nets got a
+  route to one of their pins only (``RSZ-0074``).
+- With the same parasitics and an incremental global route, the resizer's own incremental routes drove an edge's
+  usage below zero (``GRT-0228``, usage 65535). The stage now opens one incremental global route before its first
+  edit and times the changed nets on Steiner estimates, the rest on the SPEF.
+- The tap trim stopped with ``invalid command name "NULL"``: a delay buffer's name was taken by one of the global
+  route's, so no instance was made. The numbering now goes on past taken names.
+
+The hold cells at the ports are now kept from the resizer (7a29552), which marked 1,181 of them on this route.
+
+Sign-off routing check on this route
+------------------------------------
+
+``signoff run signoff/rtu_top.toml --only routing`` was started on the final database of this pass and stopped
+before it reported, because the machine stopped. Its partial log already lists markers that the router did not
+report, in the spine between y = 195 and 207 um, for example:
+
+- M4 minimum width on ``net39002`` at (320.915, 206.544) um, where a ``VIA34`` at x = 320.877 um (an M3 track) and a
+  ``VIA45`` at x = 320.892 um (an M5 track) stack with a 15 nm M4 jog between them
+- end-of-line keep-out on M5 and M6 at the node data nets near (443.9, 207.6) um, corner spacing on M2 and M3, and
+  M5 end of line on ``cmd_data_30_`` at x = 239.95 um
+- 0, 5 and 20 markers in the first three windows over ``tile17``
+
+The cause of the jog is not found yet. The routed DEF carries patch rectangles at some of these places.
+
 Not run
 -------
 
-``signoff run signoff/rtu_top.toml --only slack,clocks,electrical,routing -j 4`` was started on this pass's final
-database after its GDS and had not reported when the session's work landed, so this pass has no sign-off figures
-yet. Flat timing, skew across the hierarchy, the static drop on the new grid, drc and lvs were not run on it. The
-route repair stage was not run on this pass's route.
+This pass has no complete sign-off figures. The sign-off run of slack, clocks, electrical and routing had not
+reported when its first results landed, and the routing check started again alone was stopped with the machine. Flat timing, skew
+across the hierarchy, the static drop on the new grid, drc and lvs were not run on it. The route repair stage ran to
+its router on a copy and was stopped there. The machine that held this pass's databases was replaced, so the next
+pass rebuilds both levels from a clean checkout.

@@ -91,6 +91,11 @@ proc add_tap_delay {root} {
         set tap_delays 0
     }
     set block [ord::get_db_block]
+    # The numbering goes on from the buffers of an earlier stage, since a taken name gives no instance.
+    while {[$block findInst clock_tap_delay_$tap_delays] ne "NULL" ||
+            [$block findNet clock_tap_delay_net_$tap_delays] ne "NULL"} {
+        incr tap_delays
+    }
     set feed_net [[$root findITerm A] getNet]
     set box [[$root findITerm A] getBBox]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_tap_delay_$tap_delays]

@@ -86,6 +86,17 @@ foreach {match name} [regexp -all -inline {net:([^ \n]+)} $router_report] {
 set cells_before [placed_cells]
 set pins_before [net_pins]
 
+# GUIDES
+# Every edit from here on is made inside one incremental global route, which starts from the guides that the
+# database keeps and routes the changed nets once the edits are legalised. The resizer times a net that it changes
+# by its Steiner estimate and every other net by its extracted parasitics. With the global route's parasitics for
+# the changed nets instead, the resizer's incremental routes drove an edge's usage below zero (GRT-0228), and a full
+# global route of the routed top gave some nets a route to one of their pins only (RSZ-0074).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+est::set_parasitics_src placement
+
 # TAPS ON THE EXTRACTED CLOCK
 # Neither the tree's M5 estimate nor the global route's wires give the routed clock: the sixth pass's extracted
 # taps lay from 595.7 to 719.5 ps at SS against 622.5 ps at the tiles' registers (top_route_7). Each root's delay
@@ -102,12 +113,6 @@ report_tap_means [tap_means] $tap_report extracted
 set tap_changes [trim_taps [tap_means] $offsets]
 
 # SLEW AND CAPACITANCE
-# From here on the resizer times the nets that it changes on incremental global routes, from the guides in the
-# database.
-est::set_parasitics_src detailed_routing
-if {![grt::have_routes]} {
-    utl::error FLW 76 "the routed top has no global route guides"
-}
 repair_design -verbose
 
 # HOLD AT THE CAPTURE PINS
@@ -179,7 +184,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
