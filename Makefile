@@ -207,12 +207,12 @@ $(TOP)/5_1_route_global.odb: $(TOP)/4_1_cts.odb FORCE
 	$(call stage,rtu_top,route_global,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) $(CONGESTION_KEY))
 $(TOP)/5_2_route.odb: $(TOP)/5_1_route_global.odb FORCE
 	$(call stage,rtu_top,route_detail,$@,$<,$(TOP_COMMON) $(ROUTE_KEY))
-# The route repair, an ECO on the routed top, is not yet in the chain: it has been run once, to its router, on a copy
-# of the sixth pass's route (runs/top_route_7.rst).
+# The route repair, an ECO on the routed top: timing on extracted wires, the taps trimmed on the extracted clock,
+# slew, hold and setup repair, and an incremental route of the changed nets.
 $(TOP)/5_3_route_repair.odb: $(TOP)/5_2_route.odb FORCE
 	$(call stage,rtu_top,route_repair,$@,$<,$(TOP_COMMON) $(TOP_CLOCK) flow/common/vt.tcl flow/common/extraction.tcl \
 		flow/rtu_top/extract.tcl)
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb FORCE
+$(TOP)/6_final.odb: $(TOP)/5_3_route_repair.odb FORCE
 	$(call stage,rtu_top,final,$@,$<,$(TOP_COMMON) flow/common/final.tcl flow/common/names.tcl)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 	$(call keyed,$@,$<.key $(TILE)/6_final.gds.key flow/common/gds.py,\

@@ -83,7 +83,7 @@ Other targets: `make model` (tests and case regeneration), `make bench`, one tar
 `check-scan-enable`, `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make handoff` writes the hand-off views of both levels (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
 and the SDC of each mode) into `build/handoff` and reads each back. `make top-route-repair` runs the top's route
-repair, an ECO on the routed database, which is not yet ahead of the final stage. `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
+repair, an ECO on the routed database that the final stage reads. `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
 runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
 `TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
 violations and is keyed apart from a full route (an empty value routes until the router is done). They default to 5
