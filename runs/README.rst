@@ -90,6 +90,10 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_tile``
      - a clean rebuild repeats the tile and its sign-off figures; the route repair stops on a pin without access
        that it never touched, and a retry disturbs hundreds of wires, so the two violations stay
+   * - ``tile_route_6.rst``
+     - ``rtu_tile``
+     - with the M5 offset of 0.297 um the tile routes with no violation after its route repair, and its sign-off
+       fails only on the pending routing row, which then passes alone
    * - ``top_route_4.rst``
      - ``rtu_top``
      - with the new scan order and gates the top places and builds its tree as before, with a third fewer hold

@@ -50,3 +50,7 @@ function_9,rtu_top,signoff --only lock design bench coverage mutants -j 3 (RTL o
 top_route_7_drt,rtu_top,5_2_route (six router passes),,,,,0,65,,209215,73,0973ca6 and 7e5f2e6; router 37463 5132 3475 123 2 0 violations in 72.6 min at twelve threads; peak 12.4 GB
 top_route_7_final,rtu_top,6_final,-39.0,-549.2,-40.3,0,0,65,,209215,4,final report on placement estimates; rst_n into the reset pipe and l1_req_ready into the request registers; hold on the fill port through port hold cells that setup repair resized to BUFx4; GDS 253 cells below rtu_top
 ci_9,both,.ci/run on a clean clone of cf8c16c with an empty HOME,,,,,,,,,16,passed in 16 min 20 s with SIGNOFF_JOBS=3 at low priority beside the top's sign-off run (-j 4) and a tile route at three threads
+tile_route_6,rtu_tile,6_final (six router passes and a route repair),20.6,0,7.8,0,0,63.2,67262,9188,110,rebuilt at 7a29552 with the M5 offset 0.297; router 23255 3953 2879 252 91 1 in 50.8 min at eight threads (peak 21.6 GB); the one short against VDD cleared by the route repair; final report +48.9/-4.1 on placement estimates
+signoff_tile_5,rtu_tile,signoff (tile_route_6 build),15.2,0,2.5,,0,63.2,67262,9188,32,SIGNOFF FAIL on the routing check's pending row alone (0 violations 0 shorts 0 opens); 27 groups pass; port skew 16.5 ps; IR 0.050%; pending row removed
+signoff_tile_5_routing,rtu_tile,signoff --only lock routing (tile_route_6 build; pending row removed),,,,,0,,,,5,routing passes: 6 of 6 items
+top_place_8,rtu_top,3_3_place,9.3,,-18.5,,,,,,,812dad7 on the views of tile_route_6; tree stage first stopped on a NULL port hold cell (insert_buffer names a one-load buffer itself) and restarted with the cell found as the D pin's driver; port hold rounds 750 565 3 0 registers short

@@ -88,7 +88,9 @@ proc repair_port_hold {names margin rounds parasitics} {
             insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
                 -buffer_name port_hold_$port_hold_buffers -net_name port_hold_net_$port_hold_buffers
-            [$block findInst port_hold_$port_hold_buffers] setDoNotTouch 1
+            # With one load pin the resizer names the buffer itself, so the new cell is found as the pin's driver.
+            set hold [[[[[$block findInst $name] findITerm D] getNet] getFirstOutput] getInst]
+            $hold setDoNotTouch 1
             incr port_hold_buffers
         }
         detailed_placement
