@@ -44,7 +44,8 @@ foreach line [split $annotation \n] {
         lappend missing $name
         continue
     }
-    if {$net eq ""} continue
+    # A pin on no net comes back as the handle NULL, which the timer's other commands would look up by name.
+    if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
     if {[llength $loads] || [llength $ports]} {
