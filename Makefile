@@ -333,7 +333,8 @@ ci: function ci-flow ci-early model-test lint units unit-tile unit-top
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own scripts. Every step runs,
-# and the target fails if any of them failed.
+# and the target fails if any of them failed. The placer and router give the same result again only at the same
+# thread count, so the counts of the recorded builds are fixed here.
 OWN_CHECKS := check-scan-tile check-scan-top check-scan-selftest check-scan-enable check-scan-enable-selftest \
 	check-xprop check-xprop-selftest check-flat-timing \
 	check-vt-share check-floorplan-figures check-figures-selftest check-idle-power check-idle-power-selftest
@@ -341,9 +342,11 @@ OWN_CHECKS := check-scan-tile check-scan-top check-scan-selftest check-scan-enab
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory tile-gds tile-views || status=1; \
+	$(MAKE) --no-print-directory THREADS=8 tile-gds tile-views || status=1; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory top-gds top-views || status=1; \
+	$(MAKE) --no-print-directory THREADS=8 top-route-global && \
+		$(MAKE) --no-print-directory THREADS=12 top-route top-route-repair && \
+		$(MAKE) --no-print-directory THREADS=8 top-gds top-views || status=1; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; echo "OWN CHECK FAIL: $$check"; }; \
