@@ -92,8 +92,8 @@ top-level figures rest on the tile's abstract from its placed database, so they 
        that it never touched, and a retry disturbs hundreds of wires, so the two violations stay
    * - ``tile_route_6.rst``
      - ``rtu_tile``
-     - with the M5 offset of 0.297 um the tile routes with no violation after its route repair, and its sign-off
-       fails only on the pending routing row, which then passes alone
+     - with the M5 offset of 0.297 um the tile routes with no violation after its route repair; a rebuild from a
+       clean checkout repeats every figure and gives ``SIGNOFF PASS`` (``signoff_tile_6``)
    * - ``top_route_4.rst``
      - ``rtu_top``
      - with the new scan order and gates the top places and builds its tree as before, with a third fewer hold

@@ -54,3 +54,5 @@ tile_route_6,rtu_tile,6_final (six router passes and a route repair),20.6,0,7.8,
 signoff_tile_5,rtu_tile,signoff (tile_route_6 build),15.2,0,2.5,,0,63.2,67262,9188,32,SIGNOFF FAIL on the routing check's pending row alone (0 violations 0 shorts 0 opens); 27 groups pass; port skew 16.5 ps; IR 0.050%; pending row removed
 signoff_tile_5_routing,rtu_tile,signoff --only lock routing (tile_route_6 build; pending row removed),,,,,0,,,,5,routing passes: 6 of 6 items
 top_place_8,rtu_top,3_3_place,9.3,,-18.5,,,,,,,812dad7 on the views of tile_route_6; tree stage first stopped on a NULL port hold cell (insert_buffer names a one-load buffer itself) and restarted with the cell found as the D pin's driver; port hold rounds 750 565 3 0 registers short
+tile_route_7,rtu_tile,6_final (six router passes and a route repair),20.6,0,7.8,0,0,63.2,67262,9188,122,rebuilt on a new machine from a clean checkout of 860d16f at eight threads; equal to tile_route_6 in every figure; router 23255 3953 2879 252 91 1 in 58 min (peak 20.9 GB); route repair 40 min (its router reworks the whole tile: 689 688 18 4 4 0)
+signoff_tile_6,rtu_tile,signoff (tile_route_7 build),15.2,0,2.5,,0,63.2,67262,9188,31,SIGNOFF PASS: 28 groups pass; port skew 16.5 ps; clock skew 57.6 ps; clock slew 34.6 ps; IR 0.050%; power 2.25 mW; drc on 36 of 169 windows

@@ -97,3 +97,31 @@ repeated with the row removed, so the tile's ``SIGNOFF PASS`` rests on these two
 
 ``runs/signoff.csv`` holds this run's recorded figures. The tile's timing views were written from this build, each
 corner in a session of its own, and the top's eighth pass is built on them.
+
+Rebuild and full sign-off run
+-----------------------------
+
+The machine was replaced before the full run could be repeated, so the tile was built again from a clean checkout of
+860d16f with ``make THREADS=8 tile-gds tile-views`` (``tile_route_7``, 122 minutes). The only input that changed is
+the timing-view script, which now skips a driver pin on no net without looking it up (its log had 769 warnings). The
+earlier views were lost with the machine, so the two sets were not compared. Every flow figure came out as above: global route -45.5 ps before repair and +20.6 ps after it, router passes 23,255, 3,953, 2,879, 252, 91
+and 1 in 58 minutes at eight threads (peak 20.9 GB), and the route repair cleared the one short in 40 minutes. The
+repair's router works over the whole tile again from the guides (689 violations after its first pass, then 688, 18,
+4, 4 and 0), which is why it takes that long for one net.
+
+``signoff run signoff/rtu_tile.toml -j 4`` on that build (``signoff_tile_6``, 31 minutes) passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 766 s
+   PASS  slack        30 of 30 items passed, 767 s
+   PASS  clocks       10 of 10 items passed, 1289 s
+   PASS  ir           2 of 2 items passed, 1602 s
+   PASS  drc          3 of 3 items passed, 1659 s
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal ``signoff_tile_5`` in every digit kept above, and its ``record`` check found them within 2% of
+``runs/signoff.csv``. The project's own checks on this build passed too: ``make check-scan-tile`` (four chains of
+2,193 flops intact), ``check-scan-enable-tile`` (8,772 of 8,772 scan flops and 55 clock gates) and
+``check-xprop-tile``. The views of this build give the tile's clock pin an insertion delay of 288.2 ps at SS, 214.6 ps
+at TT and 174.6 ps at FF (rising ``max_clock_tree_path``).

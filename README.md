@@ -10,9 +10,8 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 ![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
 **The design is not signed off.** Both levels reach GDS, and `signoff/pending` lists every check that is still
-open, with its figure. The tile, rebuilt with its new grid, routes with no violation, and its sign-off
-run failed only on the pending row of the routing check, which then passed alone on the same build
-(runs/tile_route_6.rst). The top's eighth pass, on that tile's views, was in its tree stage when this landed. The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
+open, with its figure. The tile is signed off: rebuilt with its new grid from a clean checkout, it routes with no
+violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top's eighth pass, on that tile's views, was in its tree stage when this landed. The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
 gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
 spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
 the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The history of the passes is in
@@ -22,8 +21,8 @@ the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The
 
 Figures from the bench rest on the RTL. Flow figures are at the slow corner (setup) and the fast corner (hold) with
 placement or global-route parasitics, and the top's rest on the tile's timing views and the SRAMs' typical views, so
-they are estimates. The tile's sign-off figures are from extracted parasitics of a route that still has 2 router
-violations. "Not measured" means that the stage that gives the figure has not run.
+they are estimates. The tile's sign-off figures are from extracted parasitics of its
+signed-off route. "Not measured" means that the stage that gives the figure has not run.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -37,8 +36,8 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Top setup at SS after placement (R13) | WNS -50 ps or better | +9.3 ps on the views of `tile_route_6` (+3.3 ps in `top_route_7`) | 812dad7, `top_place_8` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
-| Tile detailed route | no violation | none: six router passes (23,255, 3,953, 2,879, 252, 91, 1), and the route repair cleared the one short against VDD | 7a29552, `tile_route_6` |
-| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +15.2 ps at SS, hold +2.5 ps at FF; port skew 16.5 ps of 50 | 7a29552 build, `signoff_tile_5` (runs/tile_route_6.rst) |
+| Tile detailed route | no violation | none: six router passes (23,255, 3,953, 2,879, 252, 91, 1), and the route repair cleared the one short against VDD | 7a29552, `tile_route_6`; the same again at 860d16f, `tile_route_7` |
+| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +15.2 ps at SS, hold +2.5 ps at FF; port skew 16.5 ps of 50 | 860d16f, `tile_route_7` build, `signoff_tile_6` (runs/tile_route_6.rst) |
 | Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree |
 | Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`) | 7e5f2e6, `top_route_7` |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
@@ -54,7 +53,7 @@ violations. "Not measured" means that the stage that gives the figure has not ru
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 16 min 20 s with three sign-off jobs at low priority, beside the top's sign-off run and a tile route (36 minutes at d07bfdb before the longest jobs were started first) | cf8c16c (`ci_9`) |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on the routing check's pending row alone, 27 groups passing; with the row removed, routing passes on the same build (no violation, short or open); power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | 7a29552 build, `signoff_tile_5` and `signoff_tile_5_routing`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: 860d16f, `tile_route_7` build, `signoff_tile_6`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
