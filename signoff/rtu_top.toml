@@ -2,9 +2,13 @@ include = ["signoff/rtu_top.limits.toml", "signoff/rtu_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# A routed stage before the final one can be judged with -D stage=5_2_route (routing and timing only).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rtu_top/1_synth.v"
-odb = "build/rtu_top/6_final.odb"
+odb = "build/rtu_top/$stage.odb"
 gds = "build/rtu_top/6_final.gds"
 
 [[mode]]

@@ -127,14 +127,22 @@ proc place_port_buffers {} {
     puts "port buffers: $moved moved onto their pins"
 }
 
-# The port hold cells of a database saved before they were kept from the resizer.
+# The port hold cells and the nets into them are kept from the resizer. With the cell alone kept, setup repair at
+# global route stopped on a buffer that it meant to put ahead of a hold cell's input (RSZ-3006).
 proc keep_port_hold {} {
     set kept 0
+    set nets 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match port_hold_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {![string match port_hold_* [$inst getName]]} continue
+        if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             incr kept
         }
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            incr nets
+        }
     }
-    puts "port hold: $kept cells kept from the resizer"
+    puts "port hold: $kept cells and $nets input nets kept from the resizer"
 }

@@ -72,6 +72,7 @@ repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
 repair_port_hold [input_port_registers] 5.0 3 global_routing
+keep_port_hold
 set_opt_config -disable_buffer_pruning true
 # Repair is bounded, because a register whose hold and setup meet holds it at one slack for ever (top_route_4).
 if {[catch {repair_timing -hold -verbose -hold_margin 5 -max_buffer_percent 10 -max_iterations 400} message]} {
