@@ -193,7 +193,7 @@ The static drop allowed from the bumps to any cell is 2% of the supply per rail.
    * - each tile
      - 0.5% (3.5 mV)
      - 0.050% (0.35 mV)
-     - ``signoff_tile_3``
+     - ``signoff_tile_6``
 
 The sixth pass (``top_route_6``) was built with the grid of the fifth, and its drop was not analysed. The grid change
 keeps M9 and the bump sites as they are. The standard cells of the whole block draw 203.417 mW at full load on the
@@ -257,8 +257,8 @@ the top (``rtu_tile_clocks``) and holds the gate open:
 - while the tile reports ``busy`` (a slot active, a queue entry held or a credit out).
 
 ``scan_en`` opens the tile gates and the register gates of both levels. The tiles' insertion delay, from their
-views of ``tile_route_4`` (``max_clock_tree_path`` on the rising edge), is 288.2 ps at SS, 215.9 ps at TT and 175.8 ps
-at FF. The top's tree balances it against the top's registers.
+views of the signed-off tile (``tile_route_7``, ``max_clock_tree_path`` on the rising edge), is 288.2 ps at SS,
+214.6 ps at TT and 174.6 ps at FF. The top's tree balances it against the top's registers.
 
 Port budgets
 ------------
