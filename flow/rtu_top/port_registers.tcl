@@ -61,8 +61,9 @@ proc repair_port_hold {names margin rounds parasitics} {
     if {![info exists port_hold_buffers]} {
         set port_hold_buffers 0
         foreach inst [$block getInsts] {
+            # An index can start with 0, which expr would read as octal.
             if {[regexp {^port_hold_(\d+)$} [$inst getName] match index]} {
-                set port_hold_buffers [expr {max($port_hold_buffers, $index + 1)}]
+                set port_hold_buffers [expr {max($port_hold_buffers, [scan $index %d] + 1)}]
             }
         }
     }
