@@ -119,6 +119,11 @@ top-level figures rest on the tile's abstract from its placed database, so they 
        roots with their hold cells at the ``D`` pins take the fill port out of the failing paths; the top reaches
        global route at -33.8 ps and -6.9 ps; neither the tree's estimate nor the global route shows the extracted
        clock's spread across the taps, so the taps are trimmed again in a route repair stage on extracted wires
+   * - ``top_route_8.rst``
+     - ``rtu_top``
+     - with its port hold cells and their input nets kept from the resizer, the top places at +9.3 ps and builds its
+       tree at -28.3 ps, but its global route ends at -294.9 ps and -71.5 ps: the fill queue's registers spread by
+       over 200 ps on the routed clock, inside one tap, and the fill port's setup cannot be repaired on kept nets
    * - ``tile_route_5.rst``
      - ``rtu_tile``
      - the tile's two M3 violations come from the ground strap's M3 via pads, 3 nm off the M3 track grid; the M5

@@ -56,3 +56,6 @@ signoff_tile_5_routing,rtu_tile,signoff --only lock routing (tile_route_6 build;
 top_place_8,rtu_top,3_3_place,9.3,,-18.5,,,,,,,812dad7 on the views of tile_route_6; tree stage first stopped on a NULL port hold cell (insert_buffer names a one-load buffer itself) and restarted with the cell found as the D pin's driver; port hold rounds 750 565 3 0 registers short
 tile_route_7,rtu_tile,6_final (six router passes and a route repair),20.6,0,7.8,0,0,63.2,67262,9188,122,rebuilt on a new machine from a clean checkout of 860d16f at eight threads; equal to tile_route_6 in every figure; router 23255 3953 2879 252 91 1 in 58 min (peak 20.9 GB); route repair 40 min (its router reworks the whole tile: 689 688 18 4 4 0)
 signoff_tile_6,rtu_tile,signoff (tile_route_7 build),15.2,0,2.5,,0,63.2,67262,9188,31,SIGNOFF PASS: 28 groups pass; port skew 16.5 ps; clock skew 57.6 ps; clock slew 34.6 ps; IR 0.050%; power 2.25 mW; drc on 36 of 169 windows
+top_route_8_grt,rtu_top,5_1_route_global,-294.9,-93728.6,-71.5,0,,,,,57,on the views of tile_route_7 at e66f300 (tree stage of 812dad7 and f655b72 kept under hand-written keys); no overflow after 14 extra iterations; tap 0 at 879.6 ps against 772.3 ps at the tiles' registers before its trim; fill queue registers 221.7 ps apart at FF; setup repair stopped at -139.5 ps on the fill port (input nets kept); detailed route stopped in pin access
+top_route_8_grt_stop1,rtu_top,5_1_route_global (stopped),,,,0,,,,,37,setup repair stopped on RSZ-3006 ahead of a port hold cell kept from the resizer; fixed in 1440504
+top_route_8_grt_stop2,rtu_top,5_1_route_global (stopped),,,,0,,,,,29,the global route's port hold round stopped on an index read as octal; fixed in e66f300

@@ -11,10 +11,13 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 **The design is not signed off.** Both levels reach GDS, and `signoff/pending` lists every check that is still
 open, with its figure. The tile is signed off: rebuilt with its new grid from a clean checkout, it routes with no
-violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top's eighth pass, on that tile's views, was in its tree stage when this landed. The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
+violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
 gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
 spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
-the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The history of the passes is in
+the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The eighth pass
+(runs/top_route_8.rst), on the signed-off tile's views with the port hold cells kept from the resizer, reaches
+global route at -294.9 ps and -71.5 ps: the fill queue's registers spread by over 200 ps on the routed clock, and
+it was not routed further. The history of the passes is in
 `runs/`.
 
 ## Targets and measured results
@@ -38,8 +41,8 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | none: six router passes (23,255, 3,953, 2,879, 252, 91, 1), and the route repair cleared the one short against VDD | 7a29552, `tile_route_6`; the same again at 860d16f, `tile_route_7` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +15.2 ps at SS, hold +2.5 ps at FF; port skew 16.5 ps of 50 | 860d16f, `tile_route_7` build, `signoff_tile_6` (runs/tile_route_6.rst) |
-| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree |
-| Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`) | 7e5f2e6, `top_route_7` |
+| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree. Eighth pass: setup -28.3 ps (`l1_req_ready` into the request registers), hold +4.3 ps; tiles' registers at 766.0 ps at SS; input port registers within -26.6 to +20.7 ps of their target (e66f300, `top_route_8`) |
+| Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`). Eighth pass: none after 14 extra iterations; setup -294.9 ps and hold -71.5 ps after repair, in the fill queue | 7e5f2e6, `top_route_7`; e66f300, `top_route_8_grt` |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
