@@ -106,6 +106,22 @@ into the fill queue's paths that have both misses, and the saved stage's worst g
         267    -277.2      3  l1_fill_data[*] -> u_fill_queue/port_data_q[*]$_DFF_P_
           1    -202.3      9  u_fill_queue/u_queue.read_q[*]$_SDFFE_PN0P_ -> u_fill_queue/head_slot[*]$_DFF_P_
 
+The saved stage was loaded again afterwards in a scratch session, routed globally once more (with
+``-allow_congestion``, so without the stage's extra iterations) and timed on those wires, to see where the spread
+lies. The scratch session is not part of the flow. The worst setup path launches from ``u_bank_arbiter/fill_pop`` on tap 2 at 838.0 ps and is captured at
+``u_fill_queue/head_data[362]`` behind ``clock_gate_716`` on tap 0 at 615.9 ps (SS), so 222 ps of its -311.6 ps is
+clock. With placement estimates on the same database the two clocks are 918.2 and 705.4 ps, the same 213 ps
+apart. Tap 0 came out of the global route with a mean of 879.6 ps, and its trim removed five delay buffers (one is
+left) so that the mean lands on the tiles' registers. The branch behind ``clock_gate_716`` was already about 50 ps
+early before the trim, so inside tap 0 the global route's wires spread the branches by some 150 ps, and a trim of
+the whole tap moves its early branches further off. The data path of the same miss has one more fault: the
+``fill_pop`` fan-out reaches the head registers through a ``BUFx6f_ASAP7_75t_SL`` that takes 297.8 ps
+(``place33484``, 26.5 fF), and 47 loads on the buffer after it.
+
+The next pass has to balance below the taps on the routed clock: route the clock nets first, then move registers
+and gates between branches and set branch delays from those arrivals, as the tree stage does on its estimate, and
+only then repair setup and hold.
+
 This global route is far from met, so its detailed route was stopped in pin access and the pass ends here. The
 tree is balanced on estimated clock wires, and the fill queue's registers spread by over 200 ps once the clock is
 routed. A trim of whole taps cannot take that
