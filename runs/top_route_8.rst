@@ -9,8 +9,8 @@ The tile's views give its clock pin 288.2 ps at SS and 174.6 ps at FF, which the
 Placement and tree
 ------------------
 
-Placement and the tree stage came out as in the first start of this pass (``top_place_8``), to the tenth of a
-picosecond, so both are repeatable at eight threads.
+Placement came out as in the first start of this pass (``top_place_8``), to the tenth of a picosecond, so it
+repeats at eight threads. That start's tree stage did not finish.
 
 .. list-table:: Placement and tree stage (placement estimates)
    :header-rows: 1
@@ -49,8 +49,8 @@ The global route stage stopped twice, each time after about 30 minutes, at a cau
   buffer ahead of. The nets into the hold cells are now kept as well (1,318 nets), so the resizer leaves them alone
   (1440504).
 - The hold round at global route then stopped on ``can't use invalid octal number as operand of "+"``: the numbering
-  of new port hold cells reads the index of the existing ones, and one starts with 0. It is read as a decimal number
-  now (e66f300).
+  of new port hold cells reads the index of the existing ones, and the message means that one of them starts with
+  0. It is read as a decimal number now (e66f300).
 
 Neither change alters the tree stage, which never calls ``keep_port_hold`` and has no port hold cell when it first
 numbers them. Its database was kept, and its key was written by hand for the changed ``port_registers.tcl`` both
