@@ -59,3 +59,4 @@ signoff_tile_6,rtu_tile,signoff (tile_route_7 build),15.2,0,2.5,,0,63.2,67262,91
 top_route_8_grt,rtu_top,5_1_route_global,-294.9,-93728.6,-71.5,0,,,,,57,on the views of tile_route_7 at e66f300 (tree stage of 812dad7 and f655b72 kept under hand-written keys); no overflow after 14 extra iterations; tap 0 at 879.6 ps against 772.3 ps at the tiles' registers before its trim; fill queue registers 221.7 ps apart at FF; setup repair stopped at -139.5 ps on the fill port (input nets kept); detailed route stopped in pin access
 top_route_8_grt_stop1,rtu_top,5_1_route_global (stopped),,,,0,,,,,37,setup repair stopped on RSZ-3006 ahead of a port hold cell kept from the resizer; fixed in 1440504
 top_route_8_grt_stop2,rtu_top,5_1_route_global (stopped),,,,0,,,,,29,the global route's port hold round stopped on an index read as octal; fixed in e66f300
+ci_10,both,.ci/run on a clean clone of 30465d4 with an empty HOME,,,,,,,,,9,passed in 8 min 46 s on an idle machine (SIGNOFF_JOBS = 15 by default)
