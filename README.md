@@ -9,8 +9,8 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
-**The design is not signed off.** Both levels reach GDS, and `signoff/pending` lists every check that is still
-open, with its figure. The tile is signed off: rebuilt with its new grid from a clean checkout, it routes with no
+**The design is not signed off.** The top last reached GDS in its seventh pass, and `signoff/pending` lists every
+check of the top that is still open, with its figure. The tile is signed off: rebuilt with its new grid from a clean checkout, it routes with no
 violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
 gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
 spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
