@@ -196,7 +196,8 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_macros.odb FORCE
 $(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb FORCE
 	$(call stage,rtu_top,scan,$@,$<,$(TOP_COMMON) flow/common/scan.tcl)
 $(TOP)/3_1_global.odb: $(TOP)/2_4_scan.odb $(TILE_VIEWS) FORCE
-	$(call stage,rtu_top,place_global,$@,$<,$(TOP_COMMON) $(addsuffix .key,$(TILE_VIEWS)))
+	$(call stage,rtu_top,place_global,$@,$<,$(TOP_COMMON) flow/rtu_top/port_registers.tcl \
+		$(addsuffix .key,$(TILE_VIEWS)))
 $(TOP)/3_2_repair.odb: $(TOP)/3_1_global.odb FORCE
 	$(call stage,rtu_top,place_repair,$@,$<,$(TOP_COMMON))
 $(TOP)/3_3_place.odb: $(TOP)/3_2_repair.odb FORCE

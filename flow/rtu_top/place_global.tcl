@@ -2,6 +2,7 @@ source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/common/scan.tcl
 source $project_dir/flow/common/vt.tcl
 source $project_dir/flow/rtu_top/setup.tcl
+source $project_dir/flow/rtu_top/port_registers.tcl
 load_stage 2_4_scan $top_macros
 set_dont_use $dont_use_cells
 
@@ -12,10 +13,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # SYNTHESIS BUFFERS
 remove_buffers
 
+# PORT LOGIC AT THE PINS
+# The miss queue's request port stage (the registers that l1_req_ready loads, which drive l1_req_valid, l1_req_addr
+# and l1_req_tag, and the logic between) above the node buffer's north-west SRAM, beside the L1 request pins; the
+# reset pipeline's first stages at rst_n, in the east end's north corner.
+set port_cones [concat [fix_port_cone l1_req_ready {1.5 254.0 31.5 278.0}] [fix_port_cone rst_n {891.5 325.0 906.0 333.4}]]
+
 # GLOBAL PLACEMENT
 # Not routability driven: the placer's estimate finds half the die overflowed, since only M7 is free over the
 # tiles, and spent 23 minutes without settling. The global route judges the spine instead.
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+free_port_cone $port_cones
 
 # SCAN CHAINS
 # Sixteen chains from the south edge. Each takes a sixteenth of the top's flops by x and three tile chains, in tile

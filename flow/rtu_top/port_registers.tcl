@@ -147,3 +147,72 @@ proc keep_port_hold {} {
     }
     puts "port hold: $kept cells and $nets input nets kept from the resizer"
 }
+
+# PORT LOGIC AT THE PINS
+# The registers that an input port reaches, and every cell between the port and them, are set down in a box beside
+# the port's pins before global placement and held there while it runs, so that the placer builds the rest of the
+# logic around them. The placer had put the miss queue's request port stage at the miss queue, 250 um from the L1
+# pins: the ready's wire alone took 157 ps, and the request outputs came 250 um back (top_route_9). The reset
+# pipeline's first stages stood 150 to 570 um from rst_n. Cells fill the box's slots from the one nearest the pins,
+# in name order; the slots lie two rows and 30 sites apart, on the site grid. The cells are returned, to be freed for
+# legalisation after global placement.
+proc fix_port_cone {port_names box} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach cell [get_fanout -from [get_ports $port_names] -flat -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        # The fan-out names the top itself for its port.
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {[[$inst getMaster] isBlock]} {
+            utl::error FLW 70 "the port cone of $port_names reaches the macro [$inst getName]"
+        }
+        lappend cells $inst
+    }
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
+    if {![llength $cells]} {
+        utl::error FLW 71 "the ports $port_names reach no cell"
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach name $port_names {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            utl::error FLW 72 "no port $name"
+        }
+        set pin_box [$bterm getBBox]
+        set x_sum [expr {$x_sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        set y_sum [expr {$y_sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    }
+    set pin_x [expr {$x_sum / [llength $port_names]}]
+    set pin_y [expr {$y_sum / [llength $port_names]}]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    lassign [$row getOrigin] row_x row_y
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x_min y_min x_max y_max
+    set slots {}
+    set first_x [expr {$row_x + int(ceil(double($x_min - $row_x) / $site_width)) * $site_width}]
+    set first_y [expr {$row_y + int(ceil(double($y_min - $row_y) / $row_height)) * $row_height}]
+    for {set y $first_y} {$y + $row_height <= $y_max} {incr y [expr {2 * $row_height}]} {
+        for {set x $first_x} {$x + 30 * $site_width <= $x_max} {incr x [expr {30 * $site_width}]} {
+            lappend slots [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y]
+        }
+    }
+    if {[llength $slots] < [llength $cells]} {
+        utl::error FLW 73 "[llength $cells] cells of the port cone of $port_names, [llength $slots] slots in $box"
+    }
+    set slots [lsort -real -index 0 $slots]
+    foreach inst $cells slot [lrange $slots 0 [expr {[llength $cells] - 1}]] {
+        $inst setLocation [lindex $slot 1] [lindex $slot 2]
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "port cone: %d cells of %s fixed in %s, the farthest slot %.1f um from the pins" [llength $cells] \
+        $port_names $box [ord::dbu_to_microns [expr {int([lindex $slots [expr {[llength $cells] - 1}] 0])}]]]
+    return $cells
+}
+
+proc free_port_cone {cells} {
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+    }
+}
