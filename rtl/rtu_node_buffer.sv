@@ -158,10 +158,45 @@ module rtu_node_buffer
   end
 
   // ROW CROSSBAR
-  // The pairing in the arbiter gives each row at most one bank per cycle.
+  // The pairing in the arbiter gives each row at most one bank per cycle. Which bank a row's word comes from, and
+  // whether it is the fill, are decoded from the access and registered with the tag-compare stage, so that the word
+  // multiplexers are driven from registers and not through the decode. Each of these selects is held in four
+  // copies, one for each quarter of the word, so that no register drives all of a row's multiplexers: the decode and
+  // its buffer tree took thirteen levels from late_row_q to the rows' head registers in the top's global route
+  // (top_route_9). The copies are kept apart in synthesis.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = (NODE_DATA_BITS + SLICES - 1) / SLICES;
   logic [ROWS-1:0] from_bank1;
+  logic [ROWS-1:0] next_from_bank1;
+  logic [ROWS-1:0][SLICES-1:0] word_bank1_q;
+  logic [ROWS-1:0][SLICES-1:0] word_fill_q;
+  logic [1:0][NODE_DATA_BITS-1:0] bank_data;
 
   always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      next_from_bank1[r] = access_valid[1] && (access_row[1] == r[0]);
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_select
+    for (genvar c = 0; c < SLICES; c++) begin : g_slice
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          word_bank1_q[r][c] <= 1'b0;
+          word_fill_q[r][c] <= 1'b0;
+        end else begin
+          word_bank1_q[r][c] <= next_from_bank1[r];
+          word_fill_q[r][c] <= access_fill[next_from_bank1[r]];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_data[b] = {read_word[b][447:128], read_word[b][119:0]};
+    end
     for (int r = 0; r < ROWS; r++) begin
       from_bank1[r] = late_valid_q[1] && (late_row_q[1] == r[0]);
       row_load[r] = (late_valid_q[0] && (late_row_q[0] == r[0])) || from_bank1[r];
@@ -171,10 +206,12 @@ module rtu_node_buffer
       if (row_load[r] && hit[from_bank1[r]]) begin
         row_target[r][late_index_q[from_bank1[r]]] = 1'b1;
       end
-      if (late_fill_q[from_bank1[r]]) begin
-        row_data[r] = fill_data;
-      end else begin
-        row_data[r] = {read_word[from_bank1[r]][447:128], read_word[from_bank1[r]][119:0]};
+      for (int i = 0; i < NODE_DATA_BITS; i++) begin
+        if (word_fill_q[r][i / SLICE_BITS]) begin
+          row_data[r][i] = fill_data[i];
+        end else begin
+          row_data[r][i] = bank_data[word_bank1_q[r][i / SLICE_BITS]][i];
+        end
       end
     end
   end
