@@ -38,9 +38,22 @@ The first pass to GDS asked for these last changes, each from the report line gi
      - the sixth pass's global route: ``l1_fill_valid -> clock_gate_724`` and others, depth 4, -15.7 to -43.9 ps;
        kept out of clock gating by synthesis instead, the strobe drove 513 multiplexers through a chain of six
        ``BUFx16f`` and missed by 64.0 ps at placement (``3_3_place.paths.rpt`` at 9f21e3a)
+   * - db4ba6f
+     - the row crossbar's bank and fill selects are decoded from the access and registered with the tag-compare
+       stage, four copies for each row, one for each quarter of the word; the fill queue keeps its own entries and
+       forms the popped and the kept head from its pointers, with ``fill_pop`` as the last multiplexer
+     - the ninth pass's global route with the L1 pins spread (``top_route_9_pins``):
+       ``u_node_buffer/late_row_q -> g_row[*].u_row/node_head_data_q``, depth 13, -96.4 ps on 24 endpoints (-376.0 ps
+       before the stage's repair); ``u_bank_arbiter/fill_pop -> u_fill_queue/head_data``, depth 15, -84.7 ps on 265
+       endpoints
 
 The port changes cost one cycle of fill latency. The bench on the frozen RTL passes all twelve runs, with 1,504 node
 tests per thousand cycles against the target of 1,500 (1,516 before) and 23 cycles from a root fill to its child's
 request (22 before). The assertion changes leave the synthesized logic as it was.
 
 From the freeze on, CI runs coverage with the bench and the mutants (``make function``).
+
+The changes of db4ba6f are written to give the same outputs in every cycle; no equivalence proof was run on them.
+The bench at db4ba6f passes its fifteen items with 1,504 node tests per thousand cycles and 23 cycles from a root
+fill to its child's request, as before, and the mutants leave the same six survivors, all in the tile (``make
+function``, 8 min).
