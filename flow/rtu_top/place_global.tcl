@@ -15,9 +15,11 @@ remove_buffers
 
 # PORT LOGIC AT THE PINS
 # The miss queue's request port stage (the registers that l1_req_ready loads, which drive l1_req_valid, l1_req_addr
-# and l1_req_tag, and the logic between) above the node buffer's north-west SRAM, beside the L1 request pins; the
-# reset pipeline's first stages at rst_n, in the east end's north corner.
-set port_cones [concat [fix_port_cone l1_req_ready {1.5 254.0 31.5 278.0}] [fix_port_cone rst_n {891.5 325.0 906.0 333.4}]]
+# and l1_req_tag, and the logic between) stands above the node buffer's north-west SRAM, beside the L1 request pins.
+# The reset pipeline's first stages are left to the placer: each region's reset takes its first stage, so that stage
+# must reach its region within the cycle, and set down at rst_n it put the west region's reset 860 um from the rest
+# of its pipeline (-92.8 ps after the tree, top_route_10_cones).
+set port_cones [fix_port_cone l1_req_ready {1.5 254.0 31.5 278.0}]
 
 # GLOBAL PLACEMENT
 # Not routability driven: the placer's estimate finds half the die overflowed, since only M7 is free over the

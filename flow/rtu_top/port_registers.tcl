@@ -152,10 +152,9 @@ proc keep_port_hold {} {
 # The registers that an input port reaches, and every cell between the port and them, are set down in a box beside
 # the port's pins before global placement and held there while it runs, so that the placer builds the rest of the
 # logic around them. The placer had put the miss queue's request port stage at the miss queue, 250 um from the L1
-# pins: the ready's wire alone took 157 ps, and the request outputs came 250 um back (top_route_9). The reset
-# pipeline's first stages stood 150 to 570 um from rst_n. Cells fill the box's slots from the one nearest the pins,
-# in name order; the slots lie two rows and 30 sites apart, on the site grid. The cells are returned, to be freed for
-# legalisation after global placement.
+# pins: the ready's wire alone took 157 ps, and the request outputs came 250 um back (top_route_9). Cells fill the
+# box's slots from the one nearest the pins, in name order; the slots lie two rows and 30 sites apart, on the site
+# grid. The cells are returned, to be freed for legalisation after global placement.
 proc fix_port_cone {port_names box} {
     set block [ord::get_db_block]
     set cells {}
@@ -215,4 +214,24 @@ proc free_port_cone {cells} {
     foreach inst $cells {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Registers that a data input reaches, by database name: the input port registers and the registers behind logic,
+# such as the L1 request port stage that l1_req_ready loads.
+proc input_fanout_registers {} {
+    set inputs {}
+    foreach port [get_ports -quiet *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ne "input" || $name in {clk scan_en} || [string match scan_in* $name]} continue
+        lappend inputs $port
+    }
+    set names [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return [dict keys $names]
 }
