@@ -253,7 +253,7 @@ foreach gate $tile_gates {
 # port registers, and the gate clones whose registers are all input port registers, hang on a second root at the
 # tap, so that they can be clocked early. Delay is added ahead of each root below, to meet the tiles' registers.
 set early_registers [dict create]
-foreach name [input_port_registers] {
+foreach name [input_fanout_registers] {
     dict set early_registers $name 1
 }
 proc early_sink {inst} {
@@ -495,16 +495,6 @@ repair_timing -setup -repair_tns 20 -max_iterations 300
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
 repair_port_hold [dict keys $early_registers] 5.0 6 placement
-# The other registers that a data input reaches get their hold cells at their D pins too, so that only the short
-# paths pay. Left to the resizer, one HB4xp67 went on l1_req_ready's net ahead of the whole request port stage and
-# cost each of its 75 registers 117 ps of setup (top_route_10_cones).
-set port_path_registers {}
-foreach name [input_fanout_registers] {
-    if {![dict exists $early_registers $name]} {
-        lappend port_path_registers $name
-    }
-}
-repair_port_hold $port_path_registers 5.0 6 placement
 detailed_placement
 estimate_parasitics -placement
 set_opt_config -disable_buffer_pruning true

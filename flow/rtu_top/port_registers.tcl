@@ -1,50 +1,28 @@
 # INPUT PORT REGISTERS
-# A register whose D pin is at most one gate from a data input port (a multiplexer, say), buffers and hold cells not
-# counted, takes the port's data straight from its pin. Its hold at FF counts from the mean clock arrival with no
-# shared clock path to credit, so these registers are clocked early on a branch of their own, and their hold buffers
-# stand at their D pins.
+# A register that a data input reaches takes the port's data after a few gates at most. Its hold at FF counts from the
+# mean clock arrival with no shared clock path to credit, so these registers are clocked early on a branch of their
+# own, and their hold buffers stand at their D pins. Until the tenth pass only registers at most one gate from a port
+# were counted; the L1 request port stage, five gates from l1_req_ready, stayed on its tap's main root, 115 ps after
+# the port budget's reference at FF, and each of its registers took two HB4xp67 (220 ps of setup at SS) after the
+# tree (top_route_10).
 
-proc port_fed {iterm depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return 0
+# The registers that a data input reaches, by database name.
+proc input_fanout_registers {} {
+    set inputs {}
+    foreach port [get_ports -quiet *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ne "input" || $name in {clk scan_en} || [string match scan_in* $name]} continue
+        lappend inputs $port
     }
-    foreach bterm [$net getBTerms] {
-        set name [$bterm getName]
-        if {[$bterm getIoType] eq "INPUT" && $name ni {clk scan_en} && ![string match scan_in* $name]} {
-            return 1
+    set names [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set names [$inst getName] 1
         }
     }
-    if {$depth < 0} {
-        return 0
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} {
-        return 0
-    }
-    set next [expr {[regexp {^(BUF|HB)} $master] ? $depth : $depth - 1}]
-    foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [port_fed $input $next]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc input_port_registers {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-        if {[port_fed [$inst findITerm D] 1]} {
-            lappend names [$inst getName]
-        }
-    }
-    return $names
+    return [dict keys $names]
 }
 
 # HOLD AT THE D PINS
@@ -214,24 +192,4 @@ proc free_port_cone {cells} {
     foreach inst $cells {
         $inst setPlacementStatus PLACED
     }
-}
-
-# Registers that a data input reaches, by database name: the input port registers and the registers behind logic,
-# such as the L1 request port stage that l1_req_ready loads.
-proc input_fanout_registers {} {
-    set inputs {}
-    foreach port [get_ports -quiet *] {
-        set name [get_full_name $port]
-        if {[get_property $port direction] ne "input" || $name in {clk scan_en} || [string match scan_in* $name]} continue
-        lappend inputs $port
-    }
-    set names [dict create]
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        if {[get_property $pin is_port]} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-            dict set names [$inst getName] 1
-        }
-    }
-    return [dict keys $names]
 }

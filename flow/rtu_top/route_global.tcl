@@ -113,7 +113,7 @@ puts "port hold: $released cells released, $remaining left after setup repair, $
 # The hold buffers HB1xp67 to HB4xp67 are freed for hold repair, as after the tree.
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
-repair_port_hold [input_port_registers] 5.0 3 global_routing
+repair_port_hold [input_fanout_registers] 5.0 3 global_routing
 keep_port_hold
 repair_hold_at_pins 5.0 3 hold_pin global_routing
 set_dont_use $hold_buffers
