@@ -24,8 +24,13 @@ set congestion_options {}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ne ""} {
     set congestion_options [list -allow_congestion -congestion_iterations $::env(ALLOW_CONGESTION)]
 }
+# The router's layer assignment weighs each layer's resistance. On the same tree without it, long nets stayed on M2
+# to M4 (M7 was 2% used) and the route read -261.1 ps and -152,010 ps of TNS on 1,574 endpoints before repair; with
+# it, -130.5 ps and -14,110.6 ps on 398, hold -8.9 ps against -45.8 ps, no overflow either way, in 21 minutes
+# against 8 (top_route_10).
 pin_access
-global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose {*}$congestion_options
+global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose -resistance_aware \
+    {*}$congestion_options
 estimate_parasitics -global_routing
 
 # BRANCHES ON THE ROUTED CLOCK
