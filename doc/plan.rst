@@ -368,6 +368,12 @@ east end with their pins facing the east-end logic. An 8.64 um gap between the t
 SRAMs stacked in one column stand one M4 track (48 nm) apart. Each one's ``rd_out[0]`` pin lies 48 nm above its lower
 edge, and abutted it would face the M4 obstruction of the SRAM below, where wide metal needs 72 nm.
 
+The L1 pins stand seven M4 tracks apart down the west edge, request first from the north end. The miss queue's
+request port stage (the registers that ``l1_req_ready`` loads, which drive the request outputs, and the logic between)
+is set down above the north-west SRAM column beside those pins before global placement; left to the placer it stood
+at the miss queue, 250 um away. The global route weighs each layer's resistance in its layer assignment, which
+moves the long critical nets off M2 to M4.
+
 .. list-table::
    :header-rows: 1
 
@@ -431,8 +437,8 @@ sinks. Every clone has the same clock pin load, whatever its drive, and the weak
 quarter of the clock pins over the 60 ps slew limit at TT once routed. An ungated register gets a ``BUFx4`` at its
 leaf, so every register sits one stage behind a balanced leaf.
 
-The registers that take an input port's data straight from its pin (at most one gate from the port, buffers aside)
-hang on a second root at their tap. Their hold at FF counts from the mean clock arrival with no shared clock path to
+The registers that an input port reaches first (the fill port's word registers one gate from their pins, the L1
+request port stage five gates from ``l1_req_ready``) hang on a second root at their tap. Their hold at FF counts from the mean clock arrival with no shared clock path to
 credit, so the 5% derates on both sides of the insertion delay take about 49 ps of it. That root is trimmed to clock
 them 35 ps at SS and 22 ps at FF ahead of the mean, inside the sign-off's 50 ps window for port registers, which gives
 their hold the 22 ps back. Their hold buffers stand at their ``D`` pins. Left to the resizer, the buffer went next to
