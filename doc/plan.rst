@@ -368,11 +368,11 @@ east end with their pins facing the east-end logic. An 8.64 um gap between the t
 SRAMs stacked in one column stand one M4 track (48 nm) apart. Each one's ``rd_out[0]`` pin lies 48 nm above its lower
 edge, and abutted it would face the M4 obstruction of the SRAM below, where wide metal needs 72 nm.
 
-The L1 pins stand seven M4 tracks apart down the west edge, request first from the north end. The miss queue's
-request port stage (the registers that ``l1_req_ready`` loads, which drive the request outputs, and the logic between)
-is set down above the north-west SRAM column beside those pins before global placement; left to the placer it stood
-at the miss queue, 250 um away. The global route weighs each layer's resistance in its layer assignment, which
-moves the long critical nets off M2 to M4.
+The L1 pins stand seven M4 tracks apart down the west edge, request first from the north end. The miss queue's request
+port stage (the registers that ``l1_req_ready`` loads, which drive the request outputs, and the logic between) is set
+down above the north-west SRAM column beside those pins before global placement; left to the placer it stood at the
+miss queue, 250 um away. The global route weighs each layer's resistance in its layer assignment; without that it left
+M7 2% used, and the critical nets' long wires cost the top 130 ps (``runs/``, tenth pass).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,118 @@
+Top, tenth pass
+===============
+
+This pass works on the setup groups that the ninth pass's global route left (``top_route_9_pins``: -111.5 ps, TNS
+-16,339.5 ps): ``l1_req_ready`` into the miss queue's request port stage (-111.5 ps), ``late_row_q`` into the rows'
+head registers (-96.4 ps), the ``fill_pop`` fan-out (-84.7 ps) and ``rst_n`` into the reset pipeline (-54.7 ps). Every
+build here starts from the same tile views (``tile_route_7``) and runs at eight threads; two of them ran side by
+side in separate build folders.
+
+The request port stage at the L1 pins
+-------------------------------------
+
+In the ninth pass the placer had put the 75 registers that ``l1_req_ready`` loads, which also drive the request
+outputs, at the miss queue, 306 um from the ready pin on average (``x`` 214 to 283 um): the ready's wire took 157.4 ps
+at SS, and the output paths came 250 um back (-43.7 ps on ``l1_req_addr``). The reset pipeline's three first stages
+stood 152, 433 and 571 um from ``rst_n`` (measured on the placed database of that pass).
+
+``fix_port_cone`` (9ebb5b6) sets a port's whole fan-out cone, registers and the logic between, on slots in a box
+beside its pins before global placement, holds it there while the placer runs and frees it for legalisation. The
+cone of ``l1_req_ready`` is 210 cells; they sit above the node buffer's north-west SRAM column, the farthest slot
+15.6 um from the pin. The first build also set the reset pipeline's three first stages at ``rst_n``.
+
+.. list-table:: ``top_route_10_cones``, 9ebb5b6 on the RTL of 13e3461
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Worst group
+   * - placement
+     - +1.6 ps
+     -
+     -
+   * - tree
+     - -92.8 ps, TNS -4,215.9 ps
+     - +3.8 ps
+     - ``u_reset_pipe/stage_q -> u_fill_queue/port_valid_q``; ``l1_req_ready`` -91.2 ps
+   * - global route
+     - -235.3 ps, TNS -35,741.6 ps
+     - -1.1 ps
+     - ``fill_pop -> u_fill_queue/head_node`` (24 endpoints), then the reset pipeline (-140.6 ps)
+
+What it showed:
+
+- The ready's wire is gone: ``l1_req_ready`` reaches its registers through an input buffer and five gates. But the
+  tree stage's hold repair put one ``HB4xp67`` on the ready's net ahead of all 75 registers (117 ps at SS), and the
+  group still missed by 91.2 ps after the tree. The group is absent from the global route's path list.
+- Each region's reset is the AND of every stage of its pipeline, so a first stage at the pin put the west region's
+  reset 860 um from the rest of its pipeline (-92.8 ps after the tree, -140.6 ps at global route).
+- The rest of the top lost much more at global route than in the ninth pass: before the stage's repair the worst
+  paths read -287.0 ps (``access_fill -> valid_q``, an ``INVx4`` driving 39.9 fF in 279 ps), -283.0 ps
+  (``buffer_count_q -> message_q``) and -277.2 ps (``base_high_next_q``), with M7 2.2% used and M5 10.7%.
+
+The stage wrote its database and then stopped with a Tcl error at its last line (the picture), because its script
+was edited while it ran; its figures above come from its reports, and it has no key.
+
+Registering ``rst_n`` at its pin
+--------------------------------
+
+A port register ahead of the three pipelines was tried in the RTL and not kept: the top then enters reset a cycle
+after the scheduler, the L1 and the triangle unit, which share ``rst_n``, and the bench failed two of its fifteen
+items (``reset``: a leaf request with no ray in flight at cycle 894; ``refine``: ``sched_in_ready`` high in reset at
+cycle 933). The interface needs the top in reset the cycle after it first samples ``rst_n`` low, so each region's
+first stage must both take ``rst_n`` within the input budget and reach its region within a cycle. The first stages
+went back to the placer (7c19073). Placing ``rst_n`` nearer the middle of the north edge, where the clock pin stands,
+halves the longest of those distances; it is not done yet.
+
+The row crossbar and the fill queue (RTL)
+-----------------------------------------
+
+Two RTL changes after freeze (db4ba6f, recorded in ``runs/rtl_freeze.rst``): the crossbar's bank and fill selects
+are decoded from the access and registered with the tag-compare stage, four copies for each row; the fill queue
+forms both possible next heads from its pointers and lets ``fill_pop`` choose last. Synthesis keeps the eight copies
+apart (``word_bank1_q[0]`` to ``[7]``, ``word_fill_q[0]`` to ``[7]``). The bench passes all fifteen items at
+1,504 node tests per thousand cycles and the mutants leave the same six survivors (``make function``, 8 min).
+
+The early port branch
+---------------------
+
+The second build (7c19073, with the RTL of db4ba6f) kept the request port stage at its pins and gave every register
+behind a data input its hold cells at its ``D`` pin. Its placement met with +22.8 ps, but after the tree the group
+missed by 175.0 ps: the stage's registers hung on tap 0's main root, 115 ps after the port budget's reference register
+at FF (a fill port register on the early branch), and each took two ``HB4xp67`` (220 ps at SS) for hold. Only
+registers at most one gate from a port were counted as input port registers and clocked early; from 939d2c0 every
+first register behind a data input is (880 registers against 844), and its hold cells stand at its ``D`` pin.
+
+Resistance-aware global route
+-----------------------------
+
+Two scratch global routes of ``top_route_10_cones``'s tree, run outside the flow with the stage's layers and
+adjustments and timed on their own wires before any trim or repair, at four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``global_route``
+     - Setup at SS
+     - TNS
+     - Endpoints failing
+     - Hold at FF
+     - M5, M6, M7 used
+     - Time
+   * - stock
+     - -261.1 ps
+     - -152,010.0 ps
+     - 1,574
+     - -45.8 ps
+     - 10.7%, 28.5%, 2.2%
+     - 7.5 min
+   * - ``-resistance_aware``
+     - -130.5 ps
+     - -14,110.6 ps
+     - 398
+     - -8.9 ps
+     - 8.4%, 31.9%, 3.0%
+     - 21 min
+
+Neither overflowed. The stage's global route is resistance-aware from 859707f.
