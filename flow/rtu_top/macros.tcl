@@ -150,13 +150,16 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Scheduler and reset on the north edge over the east end, the L1 on the west edge beside the node buffer, the
-# triangle link on the east edge at the spine and the scan ports on the south edge under the east end.
+# Scheduler on the north edge over the east end, the L1 on the west edge beside the node buffer, the triangle link on
+# the east edge at the spine and the scan ports on the south edge under the east end.
 set east_start [expr {$core_right - $east_end}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_start $core_right] \
-    -pin_names [get_ports {sched_* rst_n}]
+    -pin_names [get_ports {sched_*}]
 # The clock pin stands on the north edge over the channel nearest the die's middle, so that its wire drops down the
-# channel to the trunk's root. Over the east end it took seven buffers and about 280 ps at SS to get there.
+# channel to the trunk's root. Over the east end it took seven buffers and about 280 ps at SS to get there. The reset
+# stands beside it: each region's first reset stage must take rst_n within the input budget and reach its region
+# within the cycle, and from the east end the west region's stage stood 570 um from the pin and missed by 54.7 ps
+# (top_route_9).
 set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
 set clock_channel ""
 for {set column 0} {$column < 5} {incr column} {
@@ -166,7 +169,7 @@ for {set column 0} {$column < 5} {incr column} {
     }
 }
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$clock_channel + 1.0}] \
-    [expr {$clock_channel + $channel - 1.0}]] -pin_names [get_ports clk]
+    [expr {$clock_channel + $channel - 1.0}]] -pin_names [get_ports {clk rst_n}]
 # The L1 pins are spread evenly down the west edge, seven M4 tracks apart and in bit order, with the request first.
 # Left to the pin placer, the 512 fill data pins stood 0.096 um apart within 50 um, their input buffers lay 52 um
 # from their pins on average, and each drove a long wire into its hold cells (top_route_9).

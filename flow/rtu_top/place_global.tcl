@@ -66,6 +66,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
+place_port_buffers
 global_connect
 estimate_parasitics -placement
 

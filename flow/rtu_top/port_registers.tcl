@@ -100,6 +100,17 @@ proc place_port_buffers {} {
         set box [$bterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        # A pin over a channel between tiles, which holds no cells, has its buffer at the channel's foot.
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                if {$y > ([$core yMin] + [$core yMax]) / 2} {
+                    set y [expr {[$area yMin] - [[$inst getMaster] getHeight]}]
+                } else {
+                    set y [$area yMax]
+                }
+            }
+        }
         $inst setLocation $x $y
         incr moved
     }
