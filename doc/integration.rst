@@ -77,6 +77,13 @@ from the die's lower left corner (x on the north and south edges, y on the west 
 are 0.096 um apart and those on M6 and M7 0.128 um apart. A pin is 0.024 by 0.084 um on M4 and M5, and 0.032 by
 0.069 um on M6 and M7, its long side into the die.
 
+The table is read from ``top_route_6`` and is out of date in two places. From the ninth pass the 621 L1 pins stand
+0.336 um (seven M4 tracks) apart down the west edge, all on M4, in the order ``l1_req_valid``, ``l1_req_ready``,
+``l1_req_addr[41:0]``, ``l1_req_tag``, ``l1_fill_valid``, ``l1_fill_tag``, ``l1_fill_data[511:0]`` from y 271.73 down
+to 63.41 (``top_route_9_pins``). From commit 6599f36 ``rst_n`` stands beside ``clk`` over the channel between tiles 2
+and 3 (x 507.46 in a scratch build to placement); no routed build has it yet. The table is rewritten from the final
+database that is signed off.
+
 .. list-table::
    :header-rows: 1
 
