@@ -20,6 +20,10 @@ remove_buffers
 # must reach its region within the cycle, and set down at rst_n it put the west region's reset 860 um from the rest
 # of its pipeline (-92.8 ps after the tree, top_route_10_cones).
 set port_cones [fix_port_cone l1_req_ready {1.5 254.0 31.5 278.0}]
+# The node base and the clear cross the die from the dispatch unit at the east end to the node buffer and the miss
+# queue at the west end through one register on the way, which stands at the spine's middle.
+lappend port_cones {*}[fix_midway {node_base_low_mid_q* node_base_high_mid_q* node_base_high_next_mid_q* clear_mid_q*} \
+    {470.0 160.0 500.0 172.0}]
 
 # GLOBAL PLACEMENT
 # Not routability driven: the placer's estimate finds half the die overflowed, since only M7 is free over the

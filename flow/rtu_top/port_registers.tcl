@@ -156,7 +156,6 @@ proc fix_port_cone {port_names box} {
         }
         lappend cells $inst
     }
-    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
     if {![llength $cells]} {
         utl::error FLW 71 "the ports $port_names reach no cell"
     }
@@ -171,8 +170,17 @@ proc fix_port_cone {port_names box} {
         set x_sum [expr {$x_sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
         set y_sum [expr {$y_sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
     }
-    set pin_x [expr {$x_sum / [llength $port_names]}]
-    set pin_y [expr {$y_sum / [llength $port_names]}]
+    set farthest [fix_in_box $cells $box [expr {$x_sum / [llength $port_names]}] [expr {$y_sum / [llength $port_names]}]]
+    puts [format "port cone: %d cells of %s fixed in %s, the farthest slot %.1f um from the pins" [llength $cells] \
+        $port_names $box $farthest]
+    return $cells
+}
+
+# Sets cells on the slots of box (um), two rows and 30 sites apart on the site grid, in name order from the slot
+# nearest the anchor (dbu), and holds them there (FIRM). Returns the distance of the farthest slot used, in um.
+proc fix_in_box {cells box anchor_x anchor_y} {
+    set block [ord::get_db_block]
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
     set row [lindex [$block getRows] 0]
     set site_width [[$row getSite] getWidth]
     set row_height [[$row getSite] getHeight]
@@ -183,19 +191,43 @@ proc fix_port_cone {port_names box} {
     set first_y [expr {$row_y + int(ceil(double($y_min - $row_y) / $row_height)) * $row_height}]
     for {set y $first_y} {$y + $row_height <= $y_max} {incr y [expr {2 * $row_height}]} {
         for {set x $first_x} {$x + 30 * $site_width <= $x_max} {incr x [expr {30 * $site_width}]} {
-            lappend slots [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y]
+            lappend slots [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $x $y]
         }
     }
     if {[llength $slots] < [llength $cells]} {
-        utl::error FLW 73 "[llength $cells] cells of the port cone of $port_names, [llength $slots] slots in $box"
+        utl::error FLW 73 "[llength $cells] cells, [llength $slots] slots in $box"
     }
     set slots [lsort -real -index 0 $slots]
     foreach inst $cells slot [lrange $slots 0 [expr {[llength $cells] - 1}]] {
         $inst setLocation [lindex $slot 1] [lindex $slot 2]
         $inst setPlacementStatus FIRM
     }
-    puts [format "port cone: %d cells of %s fixed in %s, the farthest slot %.1f um from the pins" [llength $cells] \
-        $port_names $box [ord::dbu_to_microns [expr {int([lindex $slots [expr {[llength $cells] - 1}] 0])}]]]
+    return [ord::dbu_to_microns [expr {int([lindex $slots [expr {[llength $cells] - 1}] 0])}]]
+}
+
+# MIDWAY REGISTERS
+# A register that a signal takes across the die on its way to the far end holds that signal halfway, so it is set
+# down in a box at the middle of the path and held there while the placer runs. The placer had put the node base's
+# and the clear's midway copies beside the dispatch unit at the east end, 700 um from their users at the west end,
+# and that cycle missed by 62.1 ps after global route (top_route_10). Returns the cells.
+proc fix_midway {patterns box} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    if {![llength $cells]} {
+        utl::error FLW 74 "no cell matches $patterns"
+    }
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x_min y_min x_max y_max
+    set farthest [fix_in_box $cells $box [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+    puts [format "midway: %d cells fixed in %s, the farthest slot %.1f um from its middle" [llength $cells] $box \
+        $farthest]
     return $cells
 }
 
