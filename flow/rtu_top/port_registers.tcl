@@ -27,7 +27,9 @@ proc input_fanout_registers {} {
 
 # HOLD AT THE D PINS
 # Each register of names whose hold slack is under margin (ps, the worst corner) gets one hold buffer at its D pin in
-# a round, until none is left short. Left to the resizer, the buffer went next to the port, and one drove 31.8 fF
+# a round, until none is left short. The buffer is the smallest of HB1xp67 to HB4xp67 whose delay at FF covers the
+# shortfall: an HB4xp67 takes about three times its FF delay at SS, and one on each register of the L1 request port
+# stage cost it 109 ps of setup where 20 ps at FF were short (top_route_10). Left to the resizer, the buffer went next to the port, and one drove 31.8 fF
 # across the west end at 0.76 ns of slew, which cost the fill port 380 ps at SS (top_route_6). After global route,
 # each round routes its new nets incrementally and times them on the routes.
 # The cells are kept from the resizer (dont touch, which the database keeps), since the global route's setup repair
@@ -53,7 +55,7 @@ proc repair_port_hold {names margin rounds parasitics} {
             set slack [get_property $pin slack_min]
             set worst [expr {min($worst, $slack)}]
             if {$slack < $margin} {
-                lappend short $name
+                lappend short [list $name [expr {$margin - $slack}]]
             }
         }
         puts [format "port hold: round %d, worst %.1f ps, %d registers short" $round $worst [llength $short]]
@@ -61,10 +63,16 @@ proc repair_port_hold {names margin rounds parasitics} {
         if {$parasitics eq "global_routing"} {
             global_route -start_incremental
         }
-        foreach name $short {
+        foreach entry $short {
+            lassign $entry name shortfall
+            # Delays at FF with a small load, in ps.
+            foreach {cell fast} {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28 \
+                    HB4xp67_ASAP7_75t_R 36} {
+                if {$fast >= $shortfall} break
+            }
             set pin [get_pins $name/D]
             set box [[[$block findInst $name] findITerm D] getBBox]
-            insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
                 -buffer_name port_hold_$port_hold_buffers -net_name port_hold_net_$port_hold_buffers
             # With one load pin the resizer names the buffer itself, so the new cell is found as the pin's driver.

@@ -89,11 +89,13 @@ report_stage 5_1_route_global.before_repair
 # TIMING REPAIR
 # The port hold cells and their input nets are given to the resizer for the setup repair, because a kept input net
 # cannot be buffered, and the fill port's nets from the pin buffers to the hold cells then cost 277 ps of setup
-# (top_route_8). Every hold cell that the repair resized goes back to HB4xp67 after it, and the port hold rounds
-# then replace any that it removed.
+# (top_route_8). Every hold cell that the repair resized goes back to its own cell after it, and the port hold
+# rounds then replace any that it removed.
 set released 0
+set hold_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match port_hold_* [$inst getName]]} continue
+    dict set hold_cells [$inst getName] [[$inst getMaster] getName]
     $inst setDoNotTouch 0
     set net [[$inst findITerm A] getNet]
     if {$net ne "NULL"} {
@@ -103,18 +105,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 20 -max_iterations 300
-set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set restored 0
 set remaining 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match port_hold_* [$inst getName]]} continue
+    if {![string match port_hold_* [$inst getName]] || ![dict exists $hold_cells [$inst getName]]} continue
     incr remaining
-    if {[[$inst getMaster] getName] ne [$hold_master getName]} {
-        $inst swapMaster $hold_master
+    set cell [dict get $hold_cells [$inst getName]]
+    if {[[$inst getMaster] getName] ne $cell} {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
         incr restored
     }
 }
-puts "port hold: $released cells released, $remaining left after setup repair, $restored of them restored to HB4xp67"
+puts "port hold: $released cells released, $remaining left after setup repair, $restored of them restored to their cells"
 # The hold buffers HB1xp67 to HB4xp67 are freed for hold repair, as after the tree.
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_buffers
