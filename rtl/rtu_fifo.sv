@@ -56,14 +56,21 @@ module rtu_fifo #(
 
   // NEXT HEAD
   // A push into the entry that becomes the head is taken from the tail, so that a registered copy of the head
-  // never lags the queue.
-  logic [POINTER_BITS-1:0] read_next;
-  logic head_write;
+  // never lags the queue. Both heads that the edge can leave are formed from the pointers alone, and pop chooses
+  // between them last: the entry after the head (or the tail's word, if it is written there now) when the head is
+  // popped, and the head's own entry (or the tail's word, if the queue was empty) when it is not. The fill queue's
+  // pop had selected the read entry through the pointer compare and the read multiplexer of 472 head flops, fifteen
+  // levels in the top's global route (top_route_9).
+  logic [POINTER_BITS-1:0] read_after;
+  logic write_after;  // the tail's word goes into the entry after the head
+  logic write_head;   // the tail's word goes into the head's entry, because the queue is empty
 
-  assign read_next = read_q + POINTER_BITS'(pop);
-  assign head_write = push && (write_q == read_next);
-  assign head_next = head_write ? push_data : entry_q[read_next];
-  assign head_load = pop || head_write;
+  assign read_after = read_q + 1'b1;
+  assign write_after = push && (write_q == read_after);
+  assign write_head = push && (write_q == read_q);
+  assign head_next = pop ? (write_after ? push_data : entry_q[read_after])
+                         : (write_head ? push_data : entry_q[read_q]);
+  assign head_load = pop || write_head;
 
   assign count = count_q;
   assign empty = (count_q == '0);

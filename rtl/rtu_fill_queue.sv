@@ -47,65 +47,28 @@ module rtu_fill_queue
 
   // QUEUE
   // The queue needs no space check, because each fill holds the entry that its request reserved until the
-  // fill is popped.
-  localparam int ENTRY_BITS = 32 + NODE_DATA_BITS;
-  localparam int POINTER_BITS = $clog2(FILL_DEPTH);
-  localparam int COUNT_BITS = $clog2(FILL_DEPTH + 1);
-
-  logic [FILL_DEPTH-1:0][ENTRY_BITS-1:0] entry_q;
-  logic [POINTER_BITS-1:0] write_q;
-  logic [POINTER_BITS-1:0] read_q;
-  logic [COUNT_BITS-1:0] count_q;
-  logic [ENTRY_BITS-1:0] push_data;
+  // fill is popped. fill_pop comes from the bank arbiter, 270 um east, and reaches the head registers through the
+  // queue's last multiplexer (rtu_fifo, section NEXT HEAD).
+  logic [NODE_DATA_BITS+31:0] head_next;
+  logic head_load;
   logic empty;
 
-  assign push_data = {port_tag_q, port_data_q};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_q <= '0;
-      read_q <= '0;
-      count_q <= '0;
-    end else begin
-      if (port_valid_q) begin
-        write_q <= write_q + 1'b1;
-      end
-      if (fill_pop) begin
-        read_q <= read_q + 1'b1;
-      end
-      count_q <= count_q + COUNT_BITS'(port_valid_q) - COUNT_BITS'(fill_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_valid_q) begin
-      entry_q[write_q] <= push_data;
-    end
-  end
-
-  assign empty = (count_q == '0);
-
-  // NEXT HEAD
-  // Both heads that the edge can leave are formed from the pointers alone, and fill_pop chooses between them last:
-  // the entry after the head (or the tail's word, if it is written there now) when the head is popped, and the
-  // head's own entry (or the tail's word, if the queue was empty) when it is not. fill_pop comes from the bank
-  // arbiter, 270 um east, and it selected the read entry through the pointer compare and the read multiplexer of
-  // 472 head flops, fifteen levels in the top's global route (top_route_9).
-  logic [POINTER_BITS-1:0] read_after;
-  logic write_after;  // the tail's word goes into the entry after the head
-  logic write_head;   // the tail's word goes into the head's entry, because the queue is empty
-  logic [ENTRY_BITS-1:0] head_popped;
-  logic [ENTRY_BITS-1:0] head_kept;
-  logic [ENTRY_BITS-1:0] head_next;
-  logic head_load;
-
-  assign read_after = read_q + 1'b1;
-  assign write_after = port_valid_q && (write_q == read_after);
-  assign write_head = port_valid_q && (write_q == read_q);
-  assign head_popped = write_after ? push_data : entry_q[read_after];
-  assign head_kept = write_head ? push_data : entry_q[read_q];
-  assign head_next = fill_pop ? head_popped : head_kept;
-  assign head_load = fill_pop || write_head;
+  rtu_fifo #(
+    .WIDTH(32 + NODE_DATA_BITS),
+    .DEPTH(FILL_DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(port_valid_q),
+    .push_data({port_tag_q, port_data_q}),
+    .pop(fill_pop),
+    .head(),
+    .head_next(head_next),
+    .head_load(head_load),
+    .count(),
+    .empty(empty),
+    .full()
+  );
 
   // HEAD REGISTERS
   // The head's tag is held in a register, with its tile already split into row and index, because the bank

@@ -6,14 +6,12 @@
 # the port budget's reference at FF, and each of its registers took two HB4xp67 (220 ps of setup at SS) after the
 # tree (top_route_10).
 
-# The registers that a data input reaches, by database name.
+# The registers that a data input (any input but the clock and the scan ports) reaches, by database name.
 proc input_fanout_registers {} {
-    set inputs {}
-    foreach port [get_ports -quiet *] {
-        set name [get_full_name $port]
-        if {[get_property $port direction] ne "input" || $name in {clk scan_en} || [string match scan_in* $name]} continue
-        lappend inputs $port
-    }
+    set inputs [lmap port [all_inputs] {
+        if {[regexp {^(clk|scan_en|scan_in.*)$} [get_full_name $port]]} continue
+        set port
+    }]
     set names [dict create]
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
         if {[get_property $pin is_port]} continue
@@ -29,10 +27,10 @@ proc input_fanout_registers {} {
 # Each register of names whose hold slack is under margin (ps, the worst corner) gets one hold buffer at its D pin in
 # a round, until none is left short. The buffer is the smallest of HB1xp67 to HB4xp67 whose delay at FF covers the
 # shortfall: an HB4xp67 takes about three times its FF delay at SS, and one on each register of the L1 request port
-# stage cost it 109 ps of setup where 20 ps at FF were short (top_route_10). Left to the resizer, the buffer went next to the port, and one drove 31.8 fF
-# across the west end at 0.76 ns of slew, which cost the fill port 380 ps at SS (top_route_6). After global route,
-# each round routes its new nets incrementally and times them on the routes.
-# The cells are kept from the resizer (dont touch, which the database keeps), since the global route's setup repair
+# stage cost it 109 ps of setup where 20 ps at FF were short (top_route_10). Left to the resizer, the buffer went next
+# to the port, and one drove 31.8 fF across the west end at 0.76 ns of slew, which cost the fill port 380 ps at SS
+# (top_route_6). After global route, each round routes its new nets incrementally and times them on the routes. The
+# cells are kept from the resizer (dont touch, which the database keeps), since the global route's setup repair
 # resized the tree stage's HB4xp67 to BUFx4_SL, and the fill port then missed hold at FF by 40 ps (top_route_7). The
 # numbering goes on from the cells of an earlier stage.
 proc repair_port_hold {names margin rounds parasitics} {
