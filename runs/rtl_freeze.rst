@@ -46,6 +46,10 @@ The first pass to GDS asked for these last changes, each from the report line gi
        ``u_node_buffer/late_row_q -> g_row[*].u_row/node_head_data_q``, depth 13, -96.4 ps on 24 endpoints (-376.0 ps
        before the stage's repair); ``u_bank_arbiter/fill_pop -> u_fill_queue/head_data``, depth 15, -84.7 ps on 265
        endpoints
+   * - c31c03f
+     - the fill queue's next head with ``fill_pop`` last moves into ``rtu_fifo``, whose next-head outputs only the
+       fill queue connects
+     - the duplicates check: the fill queue's own storage and pointers of db4ba6f repeated ``rtu_fifo``'s
 
 The port changes cost one cycle of fill latency. The bench on the frozen RTL passes all twelve runs, with 1,504 node
 tests per thousand cycles against the target of 1,500 (1,516 before) and 23 cycles from a root fill to its child's
@@ -55,5 +59,7 @@ From the freeze on, CI runs coverage with the bench and the mutants (``make func
 
 The changes of db4ba6f are written to give the same outputs in every cycle; no equivalence proof was run on them.
 The bench at db4ba6f passes its fifteen items with 1,504 node tests per thousand cycles and 23 cycles from a root
-fill to its child's request, as before, and the mutants leave the same six survivors, all in the tile (``make
-function``, 8 min).
+fill to its child's request, as before, and the mutants leave the same six survivors (five in the tiles, one in the
+dispatch unit's reciprocal; ``make function``, 8 min). Commit c31c03f moves the fill queue's next head into the
+queue module, ``rtu_fifo``, which only the fill queue reads it from, so that the queue's storage is written once; the
+bench and the mutants give the same figures and survivors there (``make function``, 9 min).
