@@ -134,3 +134,9 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_tile``
      - the tile's two M3 violations come from the ground strap's M3 via pads, 3 nm off the M3 track grid; the M5
        offset moves them onto the grid, at both levels
+   * - ``top_route_10.rst``
+     - ``rtu_top``
+     - the L1 request port stage stands at its pins and every first register behind an input is clocked early; the
+       crossbar's selects are registered and the fill queue's pop chooses last (RTL after freeze); a resistance-aware
+       global route cuts the top's TNS before repair tenfold; ``rst_n`` cannot be registered at its pin (the shared
+       reset), so it moves beside the clock pin; the node base's midway registers go to the spine's middle

@@ -66,3 +66,8 @@ ci_11,both,.ci/run on a clean clone of a4b9818 with an empty HOME,,,,,,,,,9,pass
 ci_12,both,.ci/run on a clean clone of 517d76b with an empty HOME,,,,,,,,,9,passed in 9 min 10 s with six sign-off jobs beside the top's tree stage
 top_route_9_pins,rtu_top,5_1_route_global,-111.5,-16339.5,5.0,0,,,,,66,6d087a9 with a5a232e; L1 pins seven M4 tracks apart down the west edge; placement +0.6 ps; tree -80.5/+4.9 ps (l1_req_ready into the miss queue); register roots 706.5 to 715.9 ps at SS against the tiles' 707.0 ps; 1204 capture-pin hold cells; fill port no longer failing; worst l1_req_ready -111.5 ps then late_row_q -96.4 ps and fill_pop -84.7 ps; global route stage 29 min
 ci_13,both,.ci/run on a clean clone of 9904ca3 with an empty HOME,,,,,,,,,9,passed in 9 min 13 s on an idle machine (SIGNOFF_JOBS = 15 by default)
+top_route_10_cones,rtu_top,5_1_route_global,-235.3,-35741.6,-1.1,0,,,,,70,9ebb5b6 on the RTL of 13e3461; the L1 request port stage (210 cells) and the reset pipeline's first stages fixed at their pins during global placement; placement +1.6 ps; tree -92.8/+3.8 ps (the west region's reset 860 um from its pipeline; l1_req_ready -91.2 ps behind one HB4xp67 on its net); global route worst fill_pop -> head_node; l1_req_ready gone from the path list; the stage stopped at its picture after saving (script edited under it) so it has no key
+top_route_10_grx,rtu_top,5_1_route_global (scratch),-130.5,-14110.6,-8.9,0,,,,,21,two scratch global routes of top_route_10_cones's tree timed before any trim or repair at four threads: stock -261.1 ps TNS -152010.0 ps 1574 endpoints hold -45.8 ps in 7.5 min; -resistance_aware (figures in the columns) 398 endpoints in 21 min; no overflow in either
+top_route_10,rtu_top,5_1_route_global (repair not finished),-177.5,-10029.7,-74.0,0,,,,,,859707f with the RTL of db4ba6f; figures in the columns are before the stage's repair; placement +22.8 ps; tree -69.0/+4.1 ps TNS -556.0 ps (l1_req_ready behind one HB4xp67 each); global route converged after 36 extra iterations in 47.6 min; the repair reached -62.1 ps (node_base_low_mid_q -> base_low_q) and then slowed to about ten moves in ten minutes
+top_place_10_rst,rtu_top,3_3_place (scratch),-3.5,,,,,,,,15,6599f36 at six threads on the RTL of db4ba6f: rst_n beside clk over the middle channel with its buffer at the channel's foot; worst rst_n path +43.9 ps on the ideal clock
+top_place_10_midway,rtu_top,3_3_place (scratch),9.4,,,,,,,,10,eb71414 at six threads on the RTL of db4ba6f: the node base's and the clear's 61 midway registers held at x 470 to 500 um during global placement

@@ -116,3 +116,60 @@ adjustments and timed on their own wires before any trim or repair, at four thre
      - 21 min
 
 Neither overflowed. The stage's global route is resistance-aware from 859707f.
+
+The second build, to global route
+---------------------------------
+
+``top_route_10`` is 859707f (the RTL of db4ba6f, the request port stage at its pins, the early port branch for every
+first register behind an input, the resistance-aware global route), at eight threads in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Worst group
+   * - placement
+     - +22.8 ps
+     -
+     -
+   * - tree
+     - -69.0 ps, TNS -556.0 ps
+     - +4.1 ps
+     - ``l1_req_ready`` into eight request registers, each behind one ``HB4xp67`` (109 ps at SS)
+   * - global route, before its repair
+     - -177.5 ps, TNS -10,029.7 ps
+     - -74.0 ps
+     - ``node_base_high_next_mid_q -> u_miss_queue/base_high_next_q`` (6 endpoints), ``base_high_q`` -124.9 ps,
+       ``g_row[*].u_row/request_q -> u_bank_arbiter/access_node`` -94.7 ps (46), ``access_node`` into the node
+       buffer -91.5 ps; ``l1_req_ready`` -72.1 ps
+   * - global route, during its repair
+     - -62.1 ps at the 33rd move and after, TNS about -6,740 ps
+     -
+     - ``node_base_low_mid_q -> u_node_buffer/base_low_q``
+
+The global route converged after 36 extra iterations in 47.6 minutes with no overflow (M7 3.9% used). The
+crossbar and fill queue changes did what they were for: ``late_row_q`` and ``fill_pop`` are gone from the list (the
+fill queue's ``read_q -> head_node`` is at -87.4 ps before repair). Every root on the routed clock lies within 26.4
+ps of the tiles' registers at SS (710.7 ps; the roots at 700.0 to 737.1 ps, the early port roots at 675.7 to 680.7
+ps).
+
+The setup repair then slowed to about ten moves in ten minutes, each batch with a legalisation, and was still
+running two hours into the stage. The node base's and the clear's midway registers (``node_base_*_mid_q``,
+``clear_mid_q``), which carry the configuration from the dispatch unit at the east end to the node buffer and the miss
+queue at the west end, stood beside the dispatch unit at x 870 to 906 um; their users stand at x 38 to 220 um, so
+the one cycle after them crosses 700 um. From eb71414 they are held at the spine's middle (x 470 to 500 um) during
+global placement. The hold cell that each request register took after the tree covered a shortfall of about 20 ps
+at FF with 109 ps at SS; from fa99b8f ``repair_port_hold`` picks the smallest hold cell that covers the shortfall.
+
+Scratch placements
+------------------
+
+Two builds to placement at six threads, in a third build folder, on the RTL of db4ba6f:
+
+- 6599f36, ``rst_n`` beside ``clk`` over the channel between tiles 2 and 3, its input buffer at the channel's foot
+  (x 507.5 um, y 208.2 um): the three first stages stand at x 446, 849 and 878 um, and the worst ``rst_n`` path, into
+  the east region, meets with +43.9 ps on the ideal clock. The placement read -3.5 ps (``u_fill_queue/read_q ->
+  head_data``).
+- eb71414, with the midway registers at the spine's middle: the placement meets with +9.4 ps.
