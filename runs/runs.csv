@@ -71,3 +71,6 @@ top_route_10_grx,rtu_top,5_1_route_global (scratch),-130.5,-14110.6,-8.9,0,,,,,2
 top_route_10,rtu_top,5_1_route_global (repair not finished),-177.5,-10029.7,-74.0,0,,,,,,859707f with the RTL of db4ba6f; figures in the columns are before the stage's repair; placement +22.8 ps; tree -69.0/+4.1 ps TNS -556.0 ps (l1_req_ready behind one HB4xp67 each); global route converged after 36 extra iterations in 47.6 min; the repair reached -62.1 ps (node_base_low_mid_q -> base_low_q) and then slowed to about ten moves in ten minutes
 top_place_10_rst,rtu_top,3_3_place (scratch),-3.5,,,,,,,,15,6599f36 at six threads on the RTL of db4ba6f: rst_n beside clk over the middle channel with its buffer at the channel's foot; worst rst_n path +43.9 ps on the ideal clock
 top_place_10_midway,rtu_top,3_3_place (scratch),9.4,,,,,,,,10,eb71414 at six threads on the RTL of db4ba6f: the node base's and the clear's 61 midway registers held at x 470 to 500 um during global placement
+function_10,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of db4ba6f),,,,,,,,,8,all pass: bench 15 of 15; 1504 node tests per kcycle; 23 cycles from a root fill to its child's request; the same six survivors
+function_10_reset,rtu_top,signoff --only lock design bench coverage mutants -j 6 (a port register for rst_n; not kept),,,,,,,,,2,bench 13 of 15: reset (a leaf request with no ray in flight at cycle 894) and refine (sched_in_ready high in reset at cycle 933) fail; stopped before the mutants
+function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of c31c03f),,,,,,,,,9,all pass: bench 15 of 15 at 1504 node tests per kcycle; coverage lines 99.9% and branches 99.2%; mutants 96.7% and 75% with the same six survivors

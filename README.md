@@ -9,20 +9,12 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
-**The design is not signed off.** The top last reached GDS in its seventh pass, and `signoff/pending` lists every
-check of the top that is still open, with its figure. The tile is signed off: rebuilt with its new grid from a clean checkout, it routes with no
-violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top's seventh pass (runs/top_route_7.rst) takes the L1 ports' registers out of clock
-gating, clocks the input port registers early on roots of their own with their hold cells at the `D` pins, and
-spaces the stacked SRAMs one track apart. It reaches global route at -33.8 ps of setup and -6.9 ps of hold, where
-the sixth pass had -325.4 and -37.8 ps, and routes with no router violation. The eighth pass
-(runs/top_route_8.rst), on the signed-off tile's views with the port hold cells kept from the resizer, reaches
-global route at -294.9 ps and -71.5 ps: the fill queue's registers spread by over 200 ps on the routed clock. The
-ninth pass (runs/top_route_9.rst) routes the clock on M6 and M7 and balances its branches on the global route's
-wires, which brings hold to -6.6 ps and every path inside the top to -97.8 ps or better; the L1 ports, whose pins
-were crowded into 50 um of the west edge, left setup at -353.4 ps. Built again with those pins spread, the top
-reaches global route at -111.5 ps of setup and +5.0 ps of hold, with every root within 9 ps of the tiles'
-registers; `l1_req_ready` into the miss queue is the worst path, and the top has not been routed in detail since
-its seventh pass. The history of the passes is in `runs/`.
+**The design is not signed off.** The tile is: rebuilt from a clean checkout, it routes with no violation and its
+own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top last reached GDS in its seventh pass and has
+not been routed in detail since. Its tenth pass (runs/top_route_10.rst) places at +22.8 ps, misses by 69.0 ps after
+its tree and reaches global route with no overflow at -177.5 ps before the stage's repair (TNS -10,029.7 ps, a tenth
+of the pass before); that repair was stopped at -62.1 ps when it slowed to ten moves in ten minutes. `signoff/pending`
+lists every check of the top that is still open, with its figure, and `runs/` holds the history of the passes.
 
 ## Targets and measured results
 
@@ -33,20 +25,20 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 | 5796740, `make bench` (`bench_9`) |
-| Bench runs | all pass, 12 runs, 40 s | 12 of 12 pass | same run |
-| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | RTL of 5796740, `make function` (`function_9`); tile: `signoff_tile_4` |
-| Coverage, lines and branches | 90% each | 99.9% and 99.2% | RTL of 5796740, `function_9` |
+| Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 | c31c03f, `make function` (`function_11`) |
+| Bench runs | all pass | 15 of 15 items pass | same run |
+| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | c31c03f, `function_11`; tile: `signoff_tile_4` |
+| Coverage, lines and branches | 90% each | 99.9% and 99.2% | c31c03f, `function_11` |
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes on the RTL, and sign-off's gatesim passes it on the final netlists (`final/test=refine` from four starts; the tile in `signoff_tile_4`, the top in `signoff_top_2`) | 5796740 (`bench_9`); f2fa7c1; 54bc25b |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
-| Top setup at SS after placement (R13) | WNS -50 ps or better | +0.6 ps with the L1 pins spread (+9.3 ps on the views of `tile_route_6` before) | 6d087a9, `top_route_9_pins`; 812dad7, `top_place_8` |
+| Top setup at SS after placement (R13) | WNS -50 ps or better | +22.8 ps | 859707f, `top_route_10` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +0.2 ps, hold +4.6 ps; registers -29.7 to +22.6 ps of the mean, port registers -13.8 to +16.5 ps | 4bb8311, `tile_route_3` |
 | Tile after global route | setup and hold met, no overflow | setup +18.7 ps (repaired to a 20 ps margin), hold +7.9 ps, no overflow | 4bb8311, `tile_route_3` |
 | Tile detailed route | no violation | none: six router passes (23,255, 3,953, 2,879, 252, 91, 1), and the route repair cleared the one short against VDD | 7a29552, `tile_route_6`; the same again at 860d16f, `tile_route_7` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +15.2 ps at SS, hold +2.5 ps at FF; port skew 16.5 ps of 50 | 860d16f, `tile_route_7` build, `signoff_tile_6` (runs/tile_route_6.rst) |
-| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -37.9 ps (`rst_n` into the reset pipe), hold -1.8 ps; tiles' registers at 765.4 ps at SS; 801 input port registers 35 ps (SS) and 22 ps (FF) ahead of the mean, within -18.0 to +21.0 ps of that target | 0460111, `top_tree_7`; clock slew not measured on this tree. Eighth pass: setup -28.3 ps (`l1_req_ready` into the request registers), hold +4.3 ps; tiles' registers at 766.0 ps at SS; input port registers within -26.6 to +20.7 ps of their target (e66f300, `top_route_8`). Ninth pass with the L1 pins spread: setup -80.5 ps (`l1_req_ready`), hold +4.9 ps, registers -38.7 to +49.6 ps of the mean (6d087a9, `top_route_9_pins`) |
-| Top global route overflow (R12) | none in the spine | none, after 10 extra iterations; setup -33.8 ps and hold -6.9 ps after repair (-325.4 and -37.8 ps in `top_route_6`). Eighth pass: none after 14 extra iterations; setup -294.9 ps and hold -71.5 ps after repair, in the fill queue. Ninth pass: none; setup -353.4 ps at the L1 ports (-97.8 ps inside the top) and hold -6.6 ps after repair, every root within 8 ps of the tiles' registers; with the L1 pins spread, setup -111.5 ps (`l1_req_ready` into the miss queue) and hold +5.0 ps | 7e5f2e6, `top_route_7`; e66f300, `top_route_8_grt`; 6ed1a7b, `top_route_9_grt`; 6d087a9, `top_route_9_pins` |
+| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -69.0 ps (`l1_req_ready` into eight request registers behind their hold cells), TNS -556.0 ps, hold +4.1 ps; the tiles' registers at 766.4 ps at SS; clock slew not measured on this tree | 859707f, `top_route_10` |
+| Top global route overflow (R12) | none in the spine | none, after 36 extra iterations of a resistance-aware route (47.6 min); setup -177.5 ps and TNS -10,029.7 ps before the stage's repair, which was stopped at -62.1 ps; every root within 26.4 ps of the tiles' registers at SS | 859707f, `top_route_10` |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
