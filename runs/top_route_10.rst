@@ -173,3 +173,20 @@ Two builds to placement at six threads, in a third build folder, on the RTL of d
   the east region, meets with +43.9 ps on the ideal clock. The placement read -3.5 ps (``u_fill_queue/read_q ->
   head_data``).
 - eb71414, with the midway registers at the spine's middle: the placement meets with +9.4 ps.
+
+A trial of the next pass
+------------------------
+
+``top_route_11_trial`` runs on from the second scratch placement (eb71414 at six threads, the RTL of db4ba6f, the
+midway registers at the spine's middle, ``rst_n`` beside the clock pin): the tree stage of fa99b8f (hold cells sized
+to the shortfall) and the global route stage of 370829b, both at eight threads. Its placement stages are not what
+``make`` builds at eight threads, so its figures judge the changes and are not a build of record.
+
+After the tree: setup -45.9 ps (``l1_req_ready`` into seven request registers, each behind a hold cell), TNS -208.6 ps,
+hold +4.7 ps; port hold rounds of 745, 480, 6 and 0 registers short; the tiles' registers at 765.2 ps at SS. That
+meets the -50 ps that the closure asks of the tree before the first full route; the second build had -69.0 ps and
+TNS -556.0 ps there.
+
+The global route stage of 370829b switches the resistance weighting off after the first global route, so that the
+clock trims and the repair moves are routed stock. ``top_route_10b`` reruns that stage on the second build's tree.
+
