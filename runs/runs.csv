@@ -74,3 +74,4 @@ top_place_10_midway,rtu_top,3_3_place (scratch),9.4,,,,,,,,10,eb71414 at six thr
 function_10,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of db4ba6f),,,,,,,,,8,all pass: bench 15 of 15; 1504 node tests per kcycle; 23 cycles from a root fill to its child's request; the same six survivors
 function_10_reset,rtu_top,signoff --only lock design bench coverage mutants -j 6 (a port register for rst_n; not kept),,,,,,,,,2,bench 13 of 15: reset (a leaf request with no ray in flight at cycle 894) and refine (sched_in_ready high in reset at cycle 933) fail; stopped before the mutants
 function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of c31c03f),,,,,,,,,9,all pass: bench 15 of 15 at 1504 node tests per kcycle; coverage lines 99.9% and branches 99.2%; mutants 96.7% and 75% with the same six survivors
+ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,passed in 10 min 38 s with four sign-off jobs beside two top global route stages
