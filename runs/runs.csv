@@ -75,3 +75,4 @@ function_10,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL 
 function_10_reset,rtu_top,signoff --only lock design bench coverage mutants -j 6 (a port register for rst_n; not kept),,,,,,,,,2,bench 13 of 15: reset (a leaf request with no ray in flight at cycle 894) and refine (sched_in_ready high in reset at cycle 933) fail; stopped before the mutants
 function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of c31c03f),,,,,,,,,9,all pass: bench 15 of 15 at 1504 node tests per kcycle; coverage lines 99.9% and branches 99.2%; mutants 96.7% and 75% with the same six survivors
 ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,passed in 10 min 38 s with four sign-off jobs beside two top global route stages
+top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 33 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database

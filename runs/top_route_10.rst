@@ -190,3 +190,36 @@ TNS -556.0 ps there.
 The global route stage of 370829b switches the resistance weighting off after the first global route, so that the
 clock trims and the repair moves are routed stock. ``top_route_10b`` reruns that stage on the second build's tree.
 
+The trial's global route converged after 33 extra iterations in 46.9 minutes with no overflow. Before its repair it
+reads -101.6 ps, TNS -6,706.3 ps and hold -19.0 ps at FF (the second build: -177.5 ps, -10,029.7 ps, -74.0 ps). The
+node base's paths are gone from the list. What leads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Slack
+     - Group
+   * - 2
+     - -101.6 ps
+     - ``rst_n -> u_reset_pipe/stage_q`` (the east region's first stage, 370 um from the channel's foot; the
+       registers are first behind an input, so they hang on the early port branch, which costs this path its setup)
+   * - 2
+     - -85.5 ps
+     - ``u_bank_arbiter/access_node -> u_node_buffer/late_entry_valid_q``
+   * - 54
+     - -78.4 ps
+     - ``g_row[*].u_row/buffer_count_q -> message_q``
+   * - 32
+     - -76.4 ps
+     - ``g_row[*].u_row/request_read_q -> u_bank_arbiter/access_node``
+   * - 3
+     - -73.1 ps
+     - ``l1_req_ready -> u_miss_queue/l1_req_addr``
+
+Its repair stopped in ``repair_design`` with ``[ERROR GRT-0183] Net u_node_buffer/net34995: heap underflow during 3D
+maze routing.``, in the incremental route of a net that the repair had changed; the stage saved no database. The
+same error in incremental routes after repairs is reported against OpenROAD (issues 10156 and 10273). The second
+build's rerun of that stage (``top_route_10b``) had passed ``repair_design``'s first 47,000 nets without it when this
+record was written.
+
