@@ -13,8 +13,10 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 own sign-off run gives `SIGNOFF PASS` (runs/tile_route_6.rst). The top last reached GDS in its seventh pass and has
 not been routed in detail since. Its tenth pass (runs/top_route_10.rst) places at +22.8 ps, misses by 69.0 ps after
 its tree and reaches global route with no overflow at -177.5 ps before the stage's repair (TNS -10,029.7 ps, a tenth
-of the pass before); that repair was stopped at -62.1 ps when it slowed to ten moves in ten minutes. `signoff/pending`
-lists every check of the top that is still open, with its figure, and `runs/` holds the history of the passes.
+of the pass before); that repair was stopped at -62.1 ps when it slowed to ten moves in ten minutes. A trial of the
+next pass's changes reaches -45.9 ps after the tree and -101.6 ps (TNS -6,706.3 ps) before the global route's repair,
+which then stopped on a router error (GRT-0183). `signoff/pending` lists every check of the top that is still open,
+with its figure, and `runs/` holds the history of the passes.
 
 ## Targets and measured results
 
