@@ -28,13 +28,9 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) ne ""} {
 # to M4 (M7 was 2% used) and the route read -261.1 ps and -152,010 ps of TNS on 1,574 endpoints before repair; with
 # it, -130.5 ps and -14,110.6 ps on 398, hold -8.9 ps against -45.8 ps, no overflow either way, in 21 minutes
 # against 8 (top_route_10).
-# The incremental routes after it (the clock trims, every repair move) are stock: with the weighting left on, the
-# setup repair made about ten moves in ten minutes (top_route_10), where a build routed stock throughout made 300 in
-# about twenty (top_route_10_cones).
 pin_access
 global_route -congestion_report_file $build_dir/5_1_route_global.congestion.rpt -verbose -resistance_aware \
     {*}$congestion_options
-grt::set_resistance_aware 0
 estimate_parasitics -global_routing
 
 # BRANCHES ON THE ROUTED CLOCK
