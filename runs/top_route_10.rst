@@ -219,7 +219,24 @@ node base's paths are gone from the list. What leads it:
 
 Its repair stopped in ``repair_design`` with ``[ERROR GRT-0183] Net u_node_buffer/net34995: heap underflow during 3D
 maze routing.``, in the incremental route of a net that the repair had changed; the stage saved no database. The
-same error in incremental routes after repairs is reported against OpenROAD (issues 10156 and 10273). The second
-build's rerun of that stage (``top_route_10b``) had passed ``repair_design``'s first 47,000 nets without it when this
-record was written.
+same error in incremental routes after repairs is reported against OpenROAD (issues 10156 and 10273).
+
+``top_route_10b`` reran the global route stage of 370829b (the weighting switched off after the first route) on the
+second build's tree. Its first route converged after 36 extra iterations in 54.6 minutes, beside the trial, and read
+the same -177.5 ps and TNS -10,029.7 ps before repair. ``repair_design`` passed without GRT-0183, and the setup
+repair then logged its 60th move at -62.1 ps and no further move in the next 11 minutes, as in ``top_route_10``. So
+the weighting does not slow the repair; the repair slows at the same move on this tree whatever the incremental
+routes, and 370829b was undone (f555ec0). The stage was stopped there, unfinished.
+
+What the next pass takes from here
+----------------------------------
+
+- A full build from synthesis at eight threads at main's head: the RTL of c31c03f, ``rst_n`` beside the clock pin,
+  the midway registers at the spine's middle, the request port stage at its pins, the early port branch for every
+  first register behind an input, hold cells sized to the shortfall, and the resistance-aware global route.
+- The first stages of the reset pipeline are first registers behind an input and so hang on the early port branch,
+  which costs their long input paths 35 ps at SS (-101.6 ps in the trial); they need the main root.
+- The setup repair at global route stalls on this tree after about 60 moves; the stuck endpoint was the node base's
+  path, which the midway registers remove, and the repair needs a bound in time if it stalls again.
+- Then the detailed route and everything after it.
 
