@@ -68,12 +68,12 @@ top_route_9_pins,rtu_top,5_1_route_global,-111.5,-16339.5,5.0,0,,,,,66,6d087a9 w
 ci_13,both,.ci/run on a clean clone of 9904ca3 with an empty HOME,,,,,,,,,9,passed in 9 min 13 s on an idle machine (SIGNOFF_JOBS = 15 by default)
 top_route_10_cones,rtu_top,5_1_route_global,-235.3,-35741.6,-1.1,0,,,,,70,9ebb5b6 on the RTL of 13e3461; the L1 request port stage (210 cells) and the reset pipeline's first stages fixed at their pins during global placement; placement +1.6 ps; tree -92.8/+3.8 ps (the west region's reset 860 um from its pipeline; l1_req_ready -91.2 ps behind one HB4xp67 on its net); global route worst fill_pop -> head_node; l1_req_ready gone from the path list; the stage stopped at its picture after saving (script edited under it) so it has no key
 top_route_10_grx,rtu_top,5_1_route_global (scratch),-130.5,-14110.6,-8.9,0,,,,,21,two scratch global routes of top_route_10_cones's tree timed before any trim or repair at four threads: stock -261.1 ps TNS -152010.0 ps 1574 endpoints hold -45.8 ps in 7.5 min; -resistance_aware (figures in the columns) 398 endpoints in 21 min; no overflow in either
-top_route_10,rtu_top,5_1_route_global (repair not finished),-177.5,-10029.7,-74.0,0,,,,,,859707f with the RTL of db4ba6f; figures in the columns are before the stage's repair; placement +22.8 ps; tree -69.0/+4.1 ps TNS -556.0 ps (l1_req_ready behind one HB4xp67 each); global route converged after 36 extra iterations in 47.6 min; the repair reached -62.1 ps (node_base_low_mid_q -> base_low_q) and then slowed to about ten moves in ten minutes
+top_route_10,rtu_top,5_1_route_global (repair not finished),-177.5,-10029.7,-74.0,0,,,,,,859707f with the RTL of db4ba6f; figures in the columns are before the stage's repair; placement +22.8 ps; tree -69.0/+4.1 ps TNS -556.0 ps (l1_req_ready behind one HB4xp67 each); global route converged after 35 extra iterations in 47.6 min; the repair reached -62.1 ps (node_base_low_mid_q -> base_low_q) and then slowed to about ten moves in ten minutes
 top_place_10_rst,rtu_top,3_3_place (scratch),-3.5,,,,,,,,15,6599f36 at six threads on the RTL of db4ba6f: rst_n beside clk over the middle channel with its buffer at the channel's foot; worst rst_n path +43.9 ps on the ideal clock
 top_place_10_midway,rtu_top,3_3_place (scratch),9.4,,,,,,,,10,eb71414 at six threads on the RTL of db4ba6f: the node base's and the clear's 61 midway registers held at x 470 to 500 um during global placement
 function_10,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of db4ba6f),,,,,,,,,8,all pass: bench 15 of 15; 1504 node tests per kcycle; 23 cycles from a root fill to its child's request; the same six survivors
 function_10_reset,rtu_top,signoff --only lock design bench coverage mutants -j 6 (a port register for rst_n; not kept),,,,,,,,,2,bench 13 of 15: reset (a leaf request with no ray in flight at cycle 894) and refine (sched_in_ready high in reset at cycle 933) fail; stopped before the mutants
 function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of c31c03f),,,,,,,,,9,all pass: bench 15 of 15 at 1504 node tests per kcycle; coverage lines 99.9% and branches 99.2%; mutants 96.7% and 75% with the same six survivors
 ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,passed in 10 min 38 s with four sign-off jobs beside two top global route stages
-top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 33 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
-top_route_10b,rtu_top,5_1_route_global (stopped in its repair),-177.5,-10029.7,-74.0,0,,,,,,the tree of top_route_10 with the global route stage of 370829b (weighting off after the first route) at eight threads; first route 36 extra iterations in 54.6 min beside another run; the same figures before repair; repair_design passed; the setup repair logged its 60th move at -62.1 ps and none in the next 11 min; stopped
+top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 32 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
+top_route_10b,rtu_top,5_1_route_global (stopped in its repair),-177.5,-10029.7,-74.0,0,,,,,,the tree of top_route_10 with the global route stage of 370829b (weighting off after the first route) at eight threads; first route 35 extra iterations in 54.6 min beside another run; the same figures before repair; repair_design passed; the setup repair logged its 60th move at -62.1 ps and none in the next 11 min; stopped

@@ -149,7 +149,7 @@ first register behind an input, the resistance-aware global route), at eight thr
      -
      - ``node_base_low_mid_q -> u_node_buffer/base_low_q``
 
-The global route converged after 36 extra iterations in 47.6 minutes with no overflow (M7 3.9% used). The
+The global route converged after 35 extra iterations in 47.6 minutes with no overflow (M7 3.9% used). The
 crossbar and fill queue changes did what they were for: ``late_row_q`` and ``fill_pop`` are gone from the list (the
 fill queue's ``read_q -> head_node`` is at -87.4 ps before repair). Every root on the routed clock lies within 26.4
 ps of the tiles' registers at SS (710.7 ps; the roots at 700.0 to 737.1 ps, the early port roots at 675.7 to 680.7
@@ -190,7 +190,7 @@ TNS -556.0 ps there.
 The global route stage of 370829b switches the resistance weighting off after the first global route, so that the
 clock trims and the repair moves are routed stock. ``top_route_10b`` reruns that stage on the second build's tree.
 
-The trial's global route converged after 33 extra iterations in 46.9 minutes with no overflow. Before its repair it
+The trial's global route converged after 32 extra iterations in 46.9 minutes with no overflow. Before its repair it
 reads -101.6 ps, TNS -6,706.3 ps and hold -19.0 ps at FF (the second build: -177.5 ps, -10,029.7 ps, -74.0 ps). The
 node base's paths are gone from the list. What leads it:
 
@@ -222,7 +222,7 @@ maze routing.``, in the incremental route of a net that the repair had changed; 
 same error in incremental routes after repairs is reported against OpenROAD (issues 10156 and 10273).
 
 ``top_route_10b`` reran the global route stage of 370829b (the weighting switched off after the first route) on the
-second build's tree. Its first route converged after 36 extra iterations in 54.6 minutes, beside the trial, and read
+second build's tree. Its first route converged after 35 extra iterations in 54.6 minutes, beside the trial, and read
 the same -177.5 ps and TNS -10,029.7 ps before repair. ``repair_design`` passed without GRT-0183, and the setup
 repair then logged its 60th move at -62.1 ps and no further move in the next 11 minutes, as in ``top_route_10``. So
 the weighting does not slow the repair; the repair slows at the same move on this tree whatever the incremental

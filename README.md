@@ -40,7 +40,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Tile detailed route | no violation | none: six router passes (23,255, 3,953, 2,879, 252, 91, 1), and the route repair cleared the one short against VDD | 7a29552, `tile_route_6`; the same again at 860d16f, `tile_route_7` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +15.2 ps at SS, hold +2.5 ps at FF; port skew 16.5 ps of 50 | 860d16f, `tile_route_7` build, `signoff_tile_6` (runs/tile_route_6.rst) |
 | Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -69.0 ps (`l1_req_ready` into eight request registers behind their hold cells), TNS -556.0 ps, hold +4.1 ps; the tiles' registers at 766.4 ps at SS; clock slew not measured on this tree | 859707f, `top_route_10` |
-| Top global route overflow (R12) | none in the spine | none, after 36 extra iterations of a resistance-aware route (47.6 min); setup -177.5 ps and TNS -10,029.7 ps before the stage's repair, which was stopped at -62.1 ps; every root within 26.4 ps of the tiles' registers at SS | 859707f, `top_route_10` |
+| Top global route overflow (R12) | none in the spine | none, after 35 extra iterations of a resistance-aware route (47.6 min); setup -177.5 ps and TNS -10,029.7 ps before the stage's repair, which was stopped at -62.1 ps; every root within 26.4 ps of the tiles' registers at SS | 859707f, `top_route_10` |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 52.7% at floorplan, 56.8% placed, 62.8% final | `make check-floorplan-figures` on `tile_route_3` |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
