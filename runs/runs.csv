@@ -77,3 +77,4 @@ function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL 
 ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,passed in 10 min 38 s with four sign-off jobs beside two top global route stages
 top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 32 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
 top_route_10b,rtu_top,5_1_route_global (stopped in its repair),-177.5,-10029.7,-74.0,0,,,,,,the tree of top_route_10 with the global route stage of 370829b (weighting off after the first route) at eight threads; first route 35 extra iterations in 54.6 min beside another run; the same figures before repair; repair_design passed; the setup repair logged its 60th move at -62.1 ps and none in the next 11 min; stopped
+ci_15,both,.ci/run on a clean clone of b0cd784 with an empty HOME,,,,,,,,,9,passed in 8 min 30 s on an idle machine (SIGNOFF_JOBS = 15 by default)

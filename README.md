@@ -53,7 +53,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 9 min 13 s on an idle machine; 10 min 38 s with four sign-off jobs beside two top global route stages | 9904ca3 (`ci_13`); 9bfac90 (`ci_14`) |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 8 min 30 s on an idle machine; 10 min 38 s with four sign-off jobs beside two top global route stages | b0cd784 (`ci_15`); 9bfac90 (`ci_14`) |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.25 mW on the workload, static drop 0.050% against 0.5%. Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: 860d16f, `tile_route_7` build, `signoff_tile_6`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
@@ -91,8 +91,8 @@ violations and is keyed apart from a full route (an empty value routes until the
 and 5, the routes of the last passes, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
 the top's global route keep the overflow left after N extra iterations, keyed the same way.
 
-CI aims at 20 minutes. Its last run on a clean clone (9bfac90, with an empty HOME, four sign-off jobs and two top
-runs beside it) passed in 10 min 38 s; on an idle machine it took 9 min 13 s (9904ca3). The bench, coverage and mutants and the tile's flow start first,
+CI aims at 20 minutes. Its last run on a clean clone (b0cd784, with an empty HOME on an idle machine) passed in
+8 min 30 s; beside two top runs, with four sign-off jobs, it took 10 min 38 s (9bfac90). The bench, coverage and mutants and the tile's flow start first,
 and the top's early run goes beside the tile's flow.
 
 ## Tools
