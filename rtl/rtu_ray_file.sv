@@ -75,7 +75,9 @@ module rtu_ray_file
         primitive_id[s] <= refine_primitive;
         has_hit[s] <= 1'b1;
       end else if (install_second && install_slot == SLOT_BITS'(s)) begin
-        tmax[s] <= install_data[127:96];
+        // A dispatched subnormal t-max is stored as the zero of its sign that it stands for, so that the
+        // push cull, the accept compare and the refill keep compare see the value the box tester sees.
+        tmax[s] <= (install_data[126:119] == 8'd0) ? {install_data[127], 31'd0} : install_data[127:96];
         has_hit[s] <= 1'b0;
       end
     end
