@@ -34,13 +34,15 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 # The flow leaves scan_en free so that the shift paths through SI get hold repair. Sign-off holds scan_en constant
-# in both modes, so its setup to the SE pins is never timed there and would only draw repair here.
-if {$mode eq "flow"} {
+# in both modes, so its setup to the SE pins is never timed there and would only draw repair here. The timing views
+# keep it, so that the level above times scan_en and scan_in against the checks of both modes.
+set flow_exceptions [expr {$mode eq "flow" && ![info exists ::rtu_timing_view]}]
+if {$flow_exceptions} {
     set_false_path -setup -from [get_ports scan_en]
 }
 # For the same reason the shift paths into SI and out of the chains' ends are timed for hold alone in the flow.
 # Sign-off times their setup in shift mode, at 10 ns.
-if {$mode eq "flow"} {
+if {$flow_exceptions} {
     set scan_data_pins [get_pins -quiet -hierarchical */SI]
     if {[llength $scan_data_pins]} {
         set_false_path -setup -to $scan_data_pins

@@ -37,22 +37,24 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 # The flow leaves scan_en free so that the shift paths through SI get hold repair. Sign-off holds scan_en constant
-# in both modes, so its setup to the SE pins is never timed there and would only draw repair here.
-if {$mode eq "flow"} {
+# in both modes, so its setup to the SE pins is never timed there and would only draw repair here. The timing views
+# keep it, so that the level above times scan_en and scan_in against the checks of both modes.
+set flow_exceptions [expr {$mode eq "flow" && ![info exists ::rtu_timing_view]}]
+if {$flow_exceptions} {
     set_false_path -setup -from [get_ports scan_en]
 }
-# For the same reason the shift paths into SI and out of the chains' ends are timed for hold alone in the flow.
-# Sign-off times their setup in shift mode, at 10 ns.
+# For the same reason the shift paths into SI, into the tiles' scan_in and out of the chains' ends are timed for hold
+# alone in the flow. Sign-off times their setup in shift mode, at 10 ns.
 set scan_data_pins [get_pins -quiet -hierarchical */SI]
-if {$mode eq "flow" && [llength $scan_data_pins]} {
-    set_false_path -setup -to $scan_data_pins
+set tile_scan_pins [get_pins -quiet -hierarchical */scan_in* -filter "is_hierarchical == 0"]
+if {$flow_exceptions && [llength $scan_data_pins]} {
+    set_false_path -setup -to [concat $scan_data_pins $tile_scan_pins]
     set_false_path -setup -to [get_ports scan_out*]
 }
 # In functional mode the timer still checks setup into SI, since it ignores the SE condition of those checks. Every
 # SE pin and every tile's scan_en is buffered from scan_en, which is held low here, so SI and the tiles' scan_in
 # pins are never captured. Their setup is false here (proof: make check-scan-enable) and their hold stays timed.
 if {$mode eq "func" && [llength $scan_data_pins]} {
-    set tile_scan_pins [get_pins -quiet -hierarchical */scan_in* -filter "is_hierarchical == 0"]
     set_false_path -setup -to [concat $scan_data_pins $tile_scan_pins]
 }
 
