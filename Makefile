@@ -142,7 +142,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb FORCE
 # TILE_VIEW_SOURCE=3_3_place gives views of the placed tile, for an early look at the top.
 TILE_VIEW_SOURCE ?= 6_final
 TILE_ABSTRACT := flow/rtu_tile/abstract.tcl flow/common/abstract.tcl flow/rtu_tile/timing_view.tcl \
-	flow/common/timing_view.tcl constraints/rtu_tile.sdc
+	flow/common/timing_view.tcl flow/common/view_checks.tcl constraints/rtu_tile.sdc
 $(TILE)/rtu_tile_slow.lib: $(TILE)/$(TILE_VIEW_SOURCE).odb FORCE
 	$(call keyed,$@,$<.key $(TILE_ABSTRACT) $(COMMON),$(call view,rtu_tile,$(TILE_VIEW_SOURCE),slow))
 $(TILE)/rtu_tile.lef: $(TILE)/rtu_tile_slow.lib
@@ -222,7 +222,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 
 # The same views of the routed top, for the level above.
 TOP_ABSTRACT := flow/rtu_top/abstract.tcl flow/common/abstract.tcl flow/rtu_top/timing_view.tcl \
-	flow/common/timing_view.tcl constraints/rtu_top.sdc $(TOP_COMMON)
+	flow/common/timing_view.tcl flow/common/view_checks.tcl constraints/rtu_top.sdc $(TOP_COMMON)
 $(TOP)/rtu_top_slow.lib: $(TOP)/6_final.odb FORCE
 	$(call keyed,$@,$<.key $(TOP_ABSTRACT) $(COMMON),$(call view,rtu_top,6_final,slow))
 $(TOP)/rtu_top.lef: $(TOP)/rtu_top_slow.lib
@@ -331,7 +331,7 @@ function:
 		--out build/signoff/function
 
 # The longest jobs come first, so that make starts them at once.
-ci: function ci-flow ci-early model-test lint units unit-tile unit-top
+ci: function ci-flow ci-early model-test lint units unit-tile unit-top check-views-selftest
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own scripts. Every step runs,

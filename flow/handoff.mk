@@ -51,7 +51,8 @@ $(HANDOFF)/$(1)/$(1).spef: build/$(1)/6_final.odb
 # The level's own view script, on the netlist and SPEF above, one corner for each session. It stops on a driver
 # with loads that the SPEF leaves without parasitics.
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef flow/$(1)/timing_view.tcl \
-		flow/common/timing_view.tcl flow/common/setup.tcl constraints/$(1).sdc flow/handoff/check_lib.tcl
+		flow/common/timing_view.tcl flow/common/view_checks.tcl flow/common/setup.tcl constraints/$(1).sdc \
+		flow/handoff/check_lib.tcl
 	@mkdir -p $(HANDOFF)/logs
 	rm -f $$@
 	$(call handoff_session,$(1),sta,flow/$(1)/timing_view.tcl,BUILD_DIR=$(HANDOFF)/$(1) VIEW_SOURCE=$(1) CORNERS=$$*,$(1)_lib_$$*)

@@ -7,6 +7,11 @@ set routed [file exists $spef]
 if {!$routed} {
     estimate_parasitics -placement
     write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+    source $project_dir/flow/common/view_checks.tcl
+    set scan_ports [lmap port [get_ports {scan_en scan_in*}] {get_full_name $port}]
+    if {![check_view_scan_inputs $build_dir/${design}_$corner.lib $scan_ports]} {
+        exit 1
+    }
 }
 
 # PHYSICAL VIEW, NETLIST AND CONSTRAINTS

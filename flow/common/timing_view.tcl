@@ -60,3 +60,10 @@ if {[llength $missing] || ![regexp {Found 0 partially unannotated drivers} $anno
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+
+# VIEW CHECK
+source $project_dir/flow/common/view_checks.tcl
+set scan_ports [lmap port [get_ports {scan_en scan_in*}] {get_full_name $port}]
+if {![check_view_scan_inputs $build_dir/${design}_$corner.lib $scan_ports]} {
+    exit 1
+}
