@@ -80,9 +80,7 @@ limit_slvt 0.24 80
 report_stage 3_1_global
 
 # CHECKS
-# The tile drives req_slot[2] with a constant at four slots, so its timing view has no arc there and the spine's
-# registers behind it are unconstrained. They are reported here and stay open until the RTL drops the bit.
-check_endpoints 0
+check_endpoints
 check_macros
 check_supplies
 
