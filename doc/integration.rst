@@ -335,7 +335,7 @@ traffic.
    * - Ports
      - In reset
    * - ``sched_in_ready``
-     - low from the second edge that samples ``rst_n`` low until after edge 4
+     - low from the edge after the first that samples ``rst_n`` low until after edge 4
    * - ``sched_out_valid``, ``l1_req_valid``, ``tri_req_valid``
      - low
    * - ``sched_out_data``, ``l1_req_addr``, ``l1_req_tag``, ``tri_req_data``

@@ -118,6 +118,8 @@ raises ``sched_out_valid`` or ``l1_req_valid``, it holds the valid high and the 
 block does not require the same of ``sched_in_valid``. A fill or leaf response is taken in every cycle in which its
 valid is high.
 
+``sched_in_ready`` is low in the cycle after each beat moves, so the block takes at most one beat every two cycles.
+
 Scheduler input beats
 ---------------------
 
@@ -168,8 +170,9 @@ followed by anything but a kind 1 beat is dropped, and the beat that follows is 
 flag of a ray is set when the policy is 1, or when the policy is 0 or 3 and the ray's flag is set.
 
 Origins and node bases must be finite. Directions, t-min and t-max may be any number but NaN, infinities included.
-Subnormal inputs are taken as zeros of the same sign. A direction component of zero gives an infinite inverse of the
-same sign, and an infinite component gives a zero inverse.
+Subnormal inputs are taken as zeros of the same sign. Where the block passes such an input on (the leaf request's
+origin, direction, t-min and t-max, or a result's t-max), it may send it as dispatched or as that zero. A direction
+component of zero gives an infinite inverse of the same sign, and an infinite component gives a zero inverse.
 
 Configuration registers
 -----------------------
@@ -255,9 +258,9 @@ Node request and fill
    * - node index
      - 31:8
 
-``l1_req_addr`` is the node base plus the node index. The L1 returns each requested node once, with the request's tag,
-in any order and with any latency. A request is sent only when a fill queue entry is reserved for its fill, so
-``l1_fill_valid`` is never refused. At most ``FILL_DEPTH`` (8) requests are outstanding.
+``l1_req_addr`` is the node base plus the node index, modulo 2^42. The L1 returns each requested node once, with the
+request's tag, in any order and with any latency. A request is sent only when a fill queue entry is reserved for its
+fill, so ``l1_fill_valid`` is never refused. At most ``FILL_DEPTH`` (8) requests are outstanding.
 
 Node word
 ---------
@@ -280,13 +283,13 @@ A node is one 512-bit word with four children.
    * - 128 + 48c + 31:24, 39:32, 47:40
      - child c upper offsets x, y, z (unsigned)
    * - 320 + 32c + 29:0
-     - child c index: a node index (bits 23:0) or a leaf address
+     - child c index: a node index (bits 23:0, bits 29:24 ignored) or a leaf address
    * - 320 + 32c + 31:30
      - child c type: 0 empty, 1 internal node, 2 leaf, 3 empty
    * - 479:448
      - tag field, reserved in memory, overwritten by the fill path with node index bits 23:9
    * - 511:480
-     - reserved
+     - reserved, ignored
 
 The planes of child c on axis a lie at base + offset x 2^(exponent - 127). Node indices are 24 bits wide.
 
@@ -309,7 +312,7 @@ spends one for each request and regains one for each cycle in which ``tri_req_cr
    * - 223:192
      - t-min (FP32)
    * - 255:224
-     - t-max in force when the leaf left the tile (FP32)
+     - t-max in force at the push that made the leaf (FP32)
    * - 287:256
      - leaf address (child index bits 29:0, upper bits 0)
    * - 291:288, 294:292, 295
@@ -340,9 +343,9 @@ spends one for each request and regains one for each cycle in which ``tri_req_cr
      - 0
 
 The triangle unit reports the closest hit in the leaf with t-min <= t <= t-max of the request. The block accepts a
-returned hit when its distance is below the ray's t-max in force, or equal to it while the ray has no hit yet. An
-accepted hit becomes the ray's hit record and its t-max. An accepted opaque hit on a ray whose effective any-hit flag
-is set ends the walk.
+returned hit when its distance is below the ray's t-max in force, or equal to it while the ray has no hit yet. A hit
+distance is compared as given, a subnormal one included. An accepted hit becomes the ray's hit record and its t-max. An
+accepted opaque hit on a ray whose effective any-hit flag is set ends the walk.
 
 Tile ports
 ----------

@@ -14,7 +14,10 @@ Normal operation
 
 The scheduler sends a ray as two beats. The dispatch unit computes the inverse direction, picks a tile with a free
 slot (round robin over the tiles, lowest free slot within the tile), writes the ray's full-precision record to ray
-state at address {tile, slot} and installs the ray in the tile over its row's command bus.
+state at address {tile, slot} and installs the ray in the tile over its row's command bus. After reset the round robin
+starts at tile 0, and each ray goes to the first tile with a free slot after the tile that took the previous ray,
+wrapping round. Every ray requests its root node, whatever its interval, so a ray with an empty one (t-min above t-max,
+or t-max -inf) does too.
 
 Each tile walks its rays. A ray pops the nearest entry from its short stack and requests that node. The top arbitrates
 the requests for the two node-buffer banks, reads the node and sends it down the spine to the tile. The box tester
@@ -97,8 +100,8 @@ fills the 6 + 10 = 16 entries of the short stack and the region.
 
 A refine removes each stack entry whose distance is beyond the new t-max in the cycle of the refine. When the short
 stack is empty and the region holds entries, the tile sends a refill request for the top entry of the region, waits for
-the refill, and pushes it if its distance is at most the t-max in force when it arrives. One refill is outstanding per
-ray at a time.
+the refill, and pushes it if its distance is at most the t-max in force when it arrives. A ray has at most one node
+request or refill outstanding, and makes the next only after the push of its node or the arrival of its refill.
 
 Outbound messages
 ~~~~~~~~~~~~~~~~~
@@ -153,9 +156,10 @@ split into two stages each (see the run records), so the budget is now used in f
 
 A leaf response that reaches the tile in cycle N is compared in N+1 and written in N+2, together with the stack cull.
 The written t-max is seen by every read in the next cycle and is forwarded to a push or refill cull in its own cycle.
-The bench measures the latency at the ports, from the fill of a root node on a cold node buffer to the first request
-for one of its children (``fill_to_request_cycles``), which adds the fill port register, the fill scheduling, the pop
-and the request path to the fourteen cycles.
+The bench measures the latency at the ports (``fill_to_request_cycles``), from the edge that takes the fill of a root
+node on a cold node buffer to the first cycle in which the request for one of its children is valid on
+``l1_req_valid``. It is 22 or 23 cycles on an idle block, because it adds the fill port register, the fill scheduling,
+the pop and the request path to the fourteen cycles.
 
 Port registers of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,7 +31,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Bench runs | all pass | 15 of 15 items pass | same run |
 | Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20); tile's 96.7% and 95% (19 of 20) | c31c03f, `function_11`; tile: `signoff_tile_4` |
 | Coverage, lines and branches | 90% each | 99.9% and 99.2% | c31c03f, `function_11` |
-| Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); 23 cycles from a root fill to its child's request at the ports | 919f726, workload run |
+| Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); at the ports, 22 or 23 cycles on an idle block from the edge that takes a root's fill to the first cycle with its child's request valid on `l1_req_valid` (23 in the workload run) | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes on the RTL, and sign-off's gatesim passes it on the final netlists (`final/test=refine` from four starts; the tile in `signoff_tile_4`, the top in `signoff_top_2`) | 5796740 (`bench_9`); f2fa7c1; 54bc25b |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +44.4 ps | 4bb8311, `tile_route_3` |
 | Top setup at SS after placement (R13) | WNS -50 ps or better | +22.8 ps | 859707f, `top_route_10` |
