@@ -6,10 +6,13 @@
 # the port budget's reference at FF, and each of its registers took two HB4xp67 (220 ps of setup at SS) after the
 # tree (top_route_10).
 
-# The registers that a data input (any input but the clock and the scan ports) reaches, by database name.
+# The registers that a data input (any input but the clock and the scan ports) reaches, by database name. rst_n is
+# left out: each region's first reset stage stands in its region, the east one 370 um from the pin's buffer, so its
+# wire gives it hold and it needs the main root's later clock for setup. On the early branch it led the global route
+# of top_route_11_trial at -101.6 ps.
 proc input_fanout_registers {} {
     set inputs [lmap port [all_inputs] {
-        if {[regexp {^(clk|scan_en|scan_in.*)$} [get_full_name $port]]} continue
+        if {[regexp {^(clk|rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} continue
         set port
     }]
     set names [dict create]
