@@ -185,9 +185,10 @@ $(TOP)/1_synth.v: FORCE
 		cp build/flow_top/reports/asap7/rtu_top/base/synth_stat.txt $(TOP)/1_synth.stat.rpt)
 
 # The floorplan, the grid and the scan chains need only the tile's physical view, so they count the LEF's content.
-# Placement and everything after it count the timing views too.
+# Placement and everything after it count the timing views too. The floorplan's session reads the views as well, so
+# they are made first.
 TILE_VIEWS := $(TILE)/rtu_tile_slow.lib $(TILE)/rtu_tile_typical.lib $(TILE)/rtu_tile_fast.lib
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TILE)/rtu_tile.lef FORCE
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TILE)/rtu_tile.lef $(TILE_VIEWS) FORCE
 	$(call stage,rtu_top,floorplan,$@,$<,$(TOP_COMMON) $(TILE)/rtu_tile.lef)
 $(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb FORCE
 	$(call stage,rtu_top,macros,$@,$<,$(TOP_COMMON))
