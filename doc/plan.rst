@@ -262,7 +262,9 @@ with an exact-arithmetic generator of their own. The tile and the top have smoke
 
 The top-level bench in ``tb/`` was written from this specification and the interface document. It drives the scheduler,
 L1 and triangle links with models of its own, checks every result against brute force (merged over continuations), and
-has the runs below. The sign-off configurations of both levels run all of them.
+has the runs below. The sign-off configurations of both levels run all of them. Where the block passes a subnormal
+input on, as the t-min or t-max of a leaf request or the t-max of a result without a hit, the bench takes either the
+value as dispatched or the zero of its sign, and its triangle model and brute force take subnormal bounds as zeros.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +288,9 @@ has the runs below. The sign-off configurations of both levels run all of them.
      - any-hit termination with node, leaf and refill requests outstanding (R7), and no leaf sent with the t-max of
        the hit that ended its ray
    * - ``edges``
-     - numeric edge cases (R3, S1), a refine to just beyond a closest hit held deep in a full stack, and 3,506 box
+     - a dispatched subnormal t-max acting as the zero of its sign in the push cull, the accept compare and the
+       refill keep compare, with -0 and positive subnormal controls, each ray alone after a reset; numeric edge
+       cases (R3, S1), a refine to just beyond a closest hit held deep in a full stack, and 3,506 box
        cases walked one ray each on private nodes (``tests/cases/boxes``), whose node requests at the L1 port must
        follow the model's walk order, so that a false hit, a lost hit or a changed child order fails
    * - ``conflict``

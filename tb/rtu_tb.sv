@@ -995,6 +995,227 @@ module rtu_tb;
       fail("no ray was ended by an any-hit");
   endtask
 
+  // SUBNORMAL T-MAX
+  // A ray from (2, 4, 4) along +x walks private nodes based at the origin with planes a quarter apart. A box
+  // from x = 0 holds the origin and is entered at t-min; a box from x = 2 is entered at exactly 0. A t-max of
+  // 0x80000001 stands for -0, so a child entered at +0 lies within it.
+  localparam logic [31:0] FP_1 = 32'h3f80_0000;
+  localparam logic [31:0] FP_2 = 32'h4000_0000;
+  localparam logic [31:0] FP_4 = 32'h4080_0000;
+  localparam logic [31:0] FP_MINUS_1 = 32'hbf80_0000;
+  localparam logic [31:0] TMAX_MINUS_TINY = 32'h8000_0001;  // -2^-149
+  localparam logic [31:0] TMAX_MINUS_ZERO = 32'h8000_0000;
+  localparam int ZERO_ROOT = 100;
+  localparam int ZERO_CHILD = 101;
+  localparam int SPILL_ROOT = 200;
+  localparam int SPILL_NEAR = 201;   // nearest child of the root, whose pushes spill
+  localparam int SPILL_FIRST = 202;  // its first child, pushing four more
+  localparam int SPILL_SIDE = 210;   // two more children of the root
+  localparam int SPILL_FAR = 212;    // the root's child entered at +0
+
+  int walk_nodes [$];
+  logic [29:0] walk_leaves [$];
+  logic [31:0] subnormal_tag = 32'h0a00_0000;
+
+  function automatic void put_child(int index, int c, int x_low, logic [31:0] child);
+    node_mem[index][119:96] = {8'd125, 8'd125, 8'd125};
+    node_mem[index][128 + 48 * c +: 48] = {8'd255, 8'd255, 8'd255, 8'd0, 8'd0, 8'(x_low)};
+    node_mem[index][320 + 32 * c +: 32] = child;
+  endfunction
+
+  function automatic logic [383:0] wall_triangle(real x, real y0, real z0, real y1, real z1, real y2, real z2,
+                                                 logic [31:0] prim);
+    return {63'h0, 1'b1, prim, real_to_f32(z2), real_to_f32(y2), real_to_f32(x), real_to_f32(z1), real_to_f32(y1),
+            real_to_f32(x), real_to_f32(z0), real_to_f32(y0), real_to_f32(x)};
+  endfunction
+
+  // Far off the ray
+  function automatic logic [383:0] miss_triangle(logic [31:0] prim);
+    return wall_triangle(30.0, 40.0, 40.0, 40.0, 48.0, 48.0, 40.0, prim);
+  endfunction
+
+  // In the plane x = 2 through the origin, a triangle gives t = +0 or, wound the other way, t = -0.
+  function automatic logic [383:0] plus_zero_triangle(logic [31:0] prim);
+    return wall_triangle(2.0, 0.0, 0.0, 0.0, 16.0, 16.0, 0.0, prim);
+  endfunction
+
+  function automatic logic [383:0] minus_zero_triangle(logic [31:0] prim);
+    return wall_triangle(2.0, 0.0, 0.0, 16.0, 0.0, 0.0, 16.0, prim);
+  endfunction
+
+  function automatic logic [29:0] leaf_address(int first);
+    logic [31:0] child;
+    child = leaf_child(first);
+    return child[29:0];
+  endfunction
+
+  // Root with one child in slot 0, a leaf or an internal node over a leaf
+  task automatic build_zero_scene(bit internal, logic [383:0] triangle);
+    clear_case();
+    tri_mem[0] = triangle;
+    tri_count = 1;
+    walk_nodes.delete();
+    walk_leaves.delete();
+    walk_nodes.push_back(ZERO_ROOT);
+    walk_leaves.push_back(leaf_address(0));
+    if (internal) begin
+      put_child(ZERO_ROOT, 0, 0, internal_child(ZERO_CHILD));
+      put_child(ZERO_CHILD, 0, 0, leaf_child(0));
+      walk_nodes.push_back(ZERO_CHILD);
+    end else
+      put_child(ZERO_ROOT, 0, 0, leaf_child(0));
+    index_case();
+  endtask
+
+  // The root's children are three nodes entered at t-min and SPILL_FAR, entered at +0, which sorts to the
+  // bottom of the stack. The second and third pushes leave seven and nine entries, so SPILL_FAR is the first
+  // spill and comes back by the last refill, where the refill keep compare alone decides whether it is walked.
+  task automatic build_spill_scene();
+    int leaves;
+    clear_case();
+    walk_nodes.delete();
+    walk_leaves.delete();
+    put_child(SPILL_ROOT, 0, 0, internal_child(SPILL_NEAR));
+    put_child(SPILL_ROOT, 1, 0, internal_child(SPILL_SIDE));
+    put_child(SPILL_ROOT, 2, 0, internal_child(SPILL_SIDE + 1));
+    put_child(SPILL_ROOT, 3, 8, internal_child(SPILL_FAR));
+    for (int c = 0; c < 4; c++) begin
+      put_child(SPILL_NEAR, c, 0, internal_child(SPILL_FIRST + c));
+      put_child(SPILL_FIRST, c, 0, internal_child(SPILL_FIRST + 4 + c));
+    end
+    for (int n = SPILL_ROOT; n <= SPILL_FAR; n++)
+      walk_nodes.push_back(n);
+
+    // One leaf below every node without children
+    leaves = 0;
+    for (int n = SPILL_FIRST + 1; n <= SPILL_FAR; n++) begin
+      tri_mem[leaves] = miss_triangle(32'h0000_0300 + leaves);
+      put_child(n, 0, 0, leaf_child(leaves));
+      walk_leaves.push_back(leaf_address(leaves));
+      leaves++;
+    end
+    tri_count = leaves;
+    index_case();
+  endtask
+
+  // One ray on a block fresh from reset, with node base 0 and no configuration beat. Every node of
+  // walk_nodes and every leaf of walk_leaves must be requested once and nothing else, each leaf with the
+  // ray's t-max, and the result must follow the last leaf response.
+  task automatic walk_alone(string name, logic [31:0] tmin, logic [31:0] tmax, int root, bit hit,
+                            logic [31:0] distance, logic [31:0] prim);
+    ray_fields_t f;
+    int id;
+    int errors_before;
+    int nodes_seen;
+    int leaves_seen;
+    string verdict;
+    errors_before = errors;
+    reset_block(8);
+    node_request_count.delete();
+    leaf_request_count.delete();
+    leaf_request_tmax.delete();
+    f.org = {FP_4, FP_4, FP_2};
+    f.dir = {32'h0, 32'h0, FP_1};
+    f.tmin = tmin;
+    f.tmax = tmax;
+    f.root = 24'(root);
+    f.flags = 8'h0;
+    f.tag = subnormal_tag;
+    subnormal_tag++;
+    id = new_record(f, -1, -1);
+    rays[id].expect_valid = 1;
+    rays[id].expect_own = 1;
+    queue_ray(id, 0);
+    wait_drained();
+
+    // Node and leaf requests
+    nodes_seen = 0;
+    foreach (walk_nodes[k])
+      if (node_request_count.exists(walk_nodes[k])) begin
+        nodes_seen++;
+        if (node_request_count[walk_nodes[k]] != 1)
+          fail($sformatf("%s: node %0d requested %0d times", name, walk_nodes[k], node_request_count[walk_nodes[k]]));
+      end else
+        fail($sformatf("%s: no request for node %0d", name, walk_nodes[k]));
+    foreach (node_request_count[n])
+      if (!(n inside {walk_nodes}))
+        fail($sformatf("%s: request for node %0d, which the walk does not reach", name, n));
+    leaves_seen = 0;
+    foreach (walk_leaves[k])
+      if (leaf_request_count.exists(walk_leaves[k])) begin
+        leaves_seen++;
+        if (leaf_request_count[walk_leaves[k]] != 1)
+          fail($sformatf("%s: leaf %h requested %0d times", name, walk_leaves[k], leaf_request_count[walk_leaves[k]]));
+        if (!passed_on(leaf_request_tmax[walk_leaves[k]], tmax))
+          fail($sformatf("%s: leaf %h requested with t-max %h, where the ray's is %h", name, walk_leaves[k],
+                         leaf_request_tmax[walk_leaves[k]], tmax));
+      end else
+        fail($sformatf("%s: no request for leaf %h", name, walk_leaves[k]));
+    foreach (leaf_request_count[leaf])
+      if (!(leaf inside {walk_leaves}))
+        fail($sformatf("%s: request for leaf %h, which the walk does not reach", name, leaf));
+
+    // Result
+    if (rays[id].result_data[96] != hit ||
+        (hit && (rays[id].result_data[63:32] != distance || rays[id].result_data[95:64] != prim)))
+      fail($sformatf("%s: result hit %0d at %h primitive %h, expected hit %0d at %h primitive %h", name,
+                     rays[id].result_data[96], rays[id].result_data[63:32], rays[id].result_data[95:64], hit,
+                     hit ? distance : tmax, hit ? prim : 32'h0));
+    if (rays[id].last_answer_cycle >= 0 && rays[id].result_cycle <= rays[id].last_answer_cycle)
+      fail($sformatf("%s: result at cycle %0d, not after the leaf response at cycle %0d", name,
+                     rays[id].result_cycle, rays[id].last_answer_cycle));
+    if (errors == errors_before)
+      verdict = "as expected";
+    else
+      verdict = "failed";
+    $display("subnormal t-max, %s: %0d of %0d nodes and %0d of %0d leaves requested, result hit %0d at %h, %s",
+             name, nodes_seen, walk_nodes.size(), leaves_seen, walk_leaves.size(), rays[id].result_data[96],
+             rays[id].result_data[63:32], verdict);
+  endtask
+
+  task automatic run_subnormal_tmax();
+    l1_mode = 0;
+    l1_latency = 10;
+    tri_mode = 0;
+    tri_latency = 6;
+    credit_delay = 0;
+
+    // Push cull, the first ray after the power-up reset
+    build_zero_scene(0, miss_triangle(32'h0000_0101));
+    walk_alone("leaf child at +0, t-max 80000001", 32'h0, TMAX_MINUS_TINY, ZERO_ROOT, 0, 32'h0, 32'h0);
+    build_zero_scene(1, miss_triangle(32'h0000_0101));
+    walk_alone("internal child at +0, t-max 80000001", 32'h0, TMAX_MINUS_TINY, ZERO_ROOT, 0, 32'h0, 32'h0);
+    build_zero_scene(0, miss_triangle(32'h0000_0101));
+    walk_alone("leaf child at +0, t-max 807fffff", 32'h0, 32'h807f_ffff, ZERO_ROOT, 0, 32'h0, 32'h0);
+
+    // Push cull controls
+    walk_alone("leaf child at +0, t-max 80000000", 32'h0, TMAX_MINUS_ZERO, ZERO_ROOT, 0, 32'h0, 32'h0);
+    walk_alone("leaf child at +0, t-max 00000001", 32'h0, 32'h0000_0001, ZERO_ROOT, 0, 32'h0, 32'h0);
+    walk_alone("leaf child at +0, t-max 007fffff", 32'h0, 32'h007f_ffff, ZERO_ROOT, 0, 32'h0, 32'h0);
+    build_zero_scene(1, miss_triangle(32'h0000_0101));
+    walk_alone("internal child at +0, t-max 80000000", 32'h0, TMAX_MINUS_ZERO, ZERO_ROOT, 0, 32'h0, 32'h0);
+
+    // Accept compare. With t-min -1 the leaf is entered at -1 and kept whatever form the t-max takes, so only
+    // the accept compare decides on its hit at a zero.
+    build_zero_scene(0, plus_zero_triangle(32'h0000_0102));
+    walk_alone("hit at +0, t-max 80000001", FP_MINUS_1, TMAX_MINUS_TINY, ZERO_ROOT, 1, 32'h0000_0000,
+               32'h0000_0102);
+    build_zero_scene(0, minus_zero_triangle(32'h0000_0103));
+    walk_alone("hit at -0, t-max 80000001", FP_MINUS_1, TMAX_MINUS_TINY, ZERO_ROOT, 1, 32'h8000_0000,
+               32'h0000_0103);
+
+    // Accept compare controls
+    build_zero_scene(0, plus_zero_triangle(32'h0000_0102));
+    walk_alone("hit at +0, t-max 80000000", FP_MINUS_1, TMAX_MINUS_ZERO, ZERO_ROOT, 1, 32'h0000_0000,
+               32'h0000_0102);
+    walk_alone("hit at +0, t-max 00000001", FP_MINUS_1, 32'h0000_0001, ZERO_ROOT, 1, 32'h0000_0000, 32'h0000_0102);
+
+    // Refill keep compare, with its control
+    build_spill_scene();
+    walk_alone("refill at +0, t-max 80000001", FP_MINUS_1, TMAX_MINUS_TINY, SPILL_ROOT, 0, 32'h0, 32'h0);
+    walk_alone("refill at +0, t-max 80000000", FP_MINUS_1, TMAX_MINUS_ZERO, SPILL_ROOT, 0, 32'h0, 32'h0);
+  endtask
+
   // NUMERIC EDGES
   // Each ray is sent as a row of copies, so that the round robin puts a copy in every tile and both ray
   // registers of the dispatch unit see it. With TILES x SLOTS copies in a row, copies also reach the higher
@@ -1011,6 +1232,9 @@ module rtu_tb;
   endtask
 
   task automatic run_edges();
+    // Directed first, so that its first ray is the first beat after the power-up reset
+    run_subnormal_tmax();
+
     load_case("edges");
     l1_mode = 0;
     l1_latency = 10;

@@ -78,6 +78,10 @@ module rtu_tb_l1
                      index, l1_req_tag));
     if (walk_on)
       check_walk_request(index, l1_req_tag);
+    if (node_request_count.exists(index))
+      node_request_count[index]++;
+    else
+      node_request_count[index] = 1;
     if (node_owner.exists(index) && rays[node_owner[index]].child_request_cycle < 0)
       rays[node_owner[index]].child_request_cycle = cycle;
     if (root_check_armed && root_check_ray >= 0 && int'(rays[root_check_ray].f.root) == index)

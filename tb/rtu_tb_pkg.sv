@@ -77,6 +77,9 @@ package rtu_tb_pkg;
     logic [31:0] record_tmax;
     logic [31:0] record_prim;
     bit record_ended;
+    logic [127:0] result_data;
+    longint result_cycle;
+    longint last_answer_cycle;  // last leaf response sent to the block
     // family totals, kept in the family's own record
     int open_rays;
     bit best_hit;
@@ -110,6 +113,11 @@ package rtu_tb_pkg;
   int epoch = 0;
   logic [31:0] continuation_tag = 32'hc000_0000;
   int last_dispatched = -1;
+
+  // REQUESTS PER NODE AND LEAF
+  int node_request_count [int];
+  int leaf_request_count [logic [29:0]];
+  logic [31:0] leaf_request_tmax [logic [29:0]];  // t-max of the latest request
 
   // LEAVES SENT PER FAMILY
   bit family_leaf [longint];     // {family, leaf address}
@@ -314,6 +322,29 @@ package rtu_tb_pkg;
     return {b[63], 8'(field), q[22:0]};
   endfunction
 
+  // SUBNORMAL INPUTS
+  function automatic bit is_subnormal(logic [31:0] f);
+    return f[30:23] == 0 && f[22:0] != 0;
+  endfunction
+
+  function automatic logic [31:0] flushed(logic [31:0] f);
+    return (f[30:23] == 0) ? {f[31], 31'h0} : f;
+  endfunction
+
+  function automatic real flushed_real(logic [31:0] f);
+    return f32_to_real(flushed(f));
+  endfunction
+
+  // The block may pass a subnormal input on as dispatched or as the zero of its sign.
+  function automatic bit passed_on(logic [31:0] seen, logic [31:0] given);
+    return seen == given || (is_subnormal(given) && seen == flushed(given));
+  endfunction
+
+  // A t-max that the block reports in force never lies above the ray's own.
+  function automatic bit within_tmax(logic [31:0] seen, logic [31:0] given);
+    return passed_on(seen, given) || f32_to_real(seen) <= flushed_real(given);
+  endfunction
+
   function automatic bit check_conversion(logic [31:0] f, logic [63:0] d);
     bit ok;
     ok = 1;
@@ -438,7 +469,8 @@ package rtu_tb_pkg;
     logic [31:0] prim;
   } leaf_answer_t;
 
-  // Closest hit in one leaf: smallest t in double, the lower triangle index on a tie.
+  // Closest hit in one leaf: smallest t in double, the lower triangle index on a tie. A subnormal t-min or
+  // t-max counts as the zero of its sign, so that either form the block may send gives one answer.
   function automatic leaf_answer_t leaf_test(logic [29:0] leaf, logic [95:0] org, logic [95:0] dir,
                                              logic [31:0] tmin, logic [31:0] tmax, logic [7:0] flags,
                                              logic [1:0] cull);
@@ -452,7 +484,7 @@ package rtu_tb_pkg;
     count = int'(leaf[3:0]) + 1;
     best = 0.0;
     for (int i = first; i < first + count && i < MEM_WORDS; i++) begin
-      if (tri_intersect(i, org, dir, f32_to_real(tmin), f32_to_real(tmax), flags, cull, t)) begin
+      if (tri_intersect(i, org, dir, flushed_real(tmin), flushed_real(tmax), flags, cull, t)) begin
         if (!answer.hit || t < best) begin
           best = t;
           answer.hit = 1;
@@ -476,7 +508,7 @@ package rtu_tb_pkg;
     best = 0.0;
     result = '0;
     for (int i = 0; i < tri_count; i++) begin
-      if (tri_intersect(i, f.org, f.dir, f32_to_real(f.tmin), f32_to_real(f.tmax), f.flags, cull, t)) begin
+      if (tri_intersect(i, f.org, f.dir, flushed_real(f.tmin), flushed_real(f.tmax), f.flags, cull, t)) begin
         rounded = real_to_f32(t);
         if (!found || f32_to_real(rounded) < best) begin
           found = 1;
@@ -502,7 +534,7 @@ package rtu_tb_pkg;
       return 0;
     for (int i = prim_first[prim]; i < tri_count; i++) begin
       if (tri_mem[i][319:288] == prim && (!need_opaque || tri_mem[i][320])) begin
-        if (tri_intersect(i, f.org, f.dir, f32_to_real(f.tmin), f32_to_real(f.tmax), f.flags, cull, t))
+        if (tri_intersect(i, f.org, f.dir, flushed_real(f.tmin), flushed_real(f.tmax), f.flags, cull, t))
           if (real_to_f32(t) == distance)
             return 1;
       end
@@ -552,7 +584,8 @@ package rtu_tb_pkg;
   // HIT RECORD
   // A response is taken when its distance is below the t-max in force, or equal to it while the ray has no
   // hit, compared as real numbers. The block applies each response in the cycle it arrives, so its record
-  // follows from the responses in the order the bench sent them.
+  // follows from the responses in the order the bench sent them. The record starts from the dispatched
+  // t-max with a subnormal taken as the zero of its sign; a hit distance is kept as given.
   function automatic void apply_response(int id, logic [79:0] answer);
     if (!answer[8] || rays[id].record_ended)
       return;
@@ -794,7 +827,10 @@ package rtu_tb_pkg;
     rays[id].open_before = -1;
     rays[id].order_unknown = 0;
     rays[id].record_hit = 0;
-    rays[id].record_tmax = f.tmax;
+    rays[id].record_tmax = flushed(f.tmax);
+    rays[id].result_data = '0;
+    rays[id].result_cycle = -1;
+    rays[id].last_answer_cycle = -1;
     rays[id].record_prim = '0;
     rays[id].record_ended = 0;
     rays[id].open_rays = 0;

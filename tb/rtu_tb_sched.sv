@@ -151,7 +151,7 @@ module rtu_tb_sched
     item_t item;
     if (data[127:100] != 0 || data[98:96] != 0 || data[95:88] != 0)
       fail($sformatf("continuation for %s has nonzero reserved bits: %h", ray_text(id), data));
-    if (!real_le(data[63:32], rays[id].f.tmax))
+    if (!within_tmax(data[63:32], rays[id].f.tmax))
       fail($sformatf("continuation for %s carries t-max %h above the ray's %h", ray_text(id), data[63:32],
                      rays[id].f.tmax));
     if (int'(data[87:64]) >= MEM_WORDS || !node_known[int'(data[87:64])])
@@ -185,7 +185,7 @@ module rtu_tb_sched
     if (data[98] != (rays[id].continuations > 0))
       fail($sformatf("result for %s has continued flag %0d after %0d continuations", ray_text(id), data[98],
                      rays[id].continuations));
-    if (!hit && (data[63:32] != rays[id].f.tmax || data[95:64] != 0))
+    if (!hit && (!passed_on(data[63:32], rays[id].f.tmax) || data[95:64] != 0))
       fail($sformatf("result for %s has no hit but distance %h (t-max %h) and primitive %h", ray_text(id),
                      data[63:32], rays[id].f.tmax, data[95:64]));
     if (walk_ended && !(hit && rays[id].any_hit))
@@ -194,7 +194,7 @@ module rtu_tb_sched
     if (walk_ended && hit && !true_hit(data[95:64], rays[id].f, rays[id].cull, data[63:32], 1))
       fail($sformatf("result for %s ended on primitive %h at %h, which is not an opaque hit of the ray",
                      ray_text(id), data[95:64], data[63:32]));
-    if (hit && !real_le(data[63:32], rays[id].f.tmax))
+    if (hit && f32_to_real(data[63:32]) > flushed_real(rays[id].f.tmax))
       fail($sformatf("result for %s has a hit at %h beyond its t-max %h", ray_text(id), data[63:32],
                      rays[id].f.tmax));
     if (!rays[id].order_unknown &&
@@ -208,6 +208,8 @@ module rtu_tb_sched
     if (data[98])
       continued_results++;
     rays[id].done = 1;
+    rays[id].result_data = data;
+    rays[id].result_cycle = cycle;
     inflight.delete(id);
 
     // After a change of node base the buffer is cold, so the first ray must fetch its root.

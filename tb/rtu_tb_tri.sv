@@ -45,14 +45,15 @@ module rtu_tb_tri
     reason = "";
     leaf = data[285:256];
     foreach (inflight[i]) begin
-      if (rays[i].f.org == data[95:0] && rays[i].f.dir == data[191:96] && rays[i].f.tmin == data[223:192]) begin
+      if (rays[i].f.org == data[95:0] && rays[i].f.dir == data[191:96] &&
+          passed_on(data[223:192], rays[i].f.tmin)) begin
         flags = rays[i].f.flags;
         flags[0] = rays[i].any_hit;
         if (data[303:296] != flags)
           reason = $sformatf("flags %h, expected %h for %s", data[303:296], flags, ray_text(i));
         else if (data[305:304] != rays[i].cull)
           reason = $sformatf("cull modes %0d, expected %0d for %s", data[305:304], rays[i].cull, ray_text(i));
-        else if (!real_le(data[255:224], rays[i].f.tmax))
+        else if (!within_tmax(data[255:224], rays[i].f.tmax))
           reason = $sformatf("t-max %h above the t-max %h of %s", data[255:224], rays[i].f.tmax, ray_text(i));
         else
           candidates.push_back(i);
@@ -127,11 +128,16 @@ module rtu_tb_tri
       fail($sformatf("leaf request %h with no ray in flight before this cycle", data));
 
     entry.ray = match_ray(data);
+    if (leaf_request_count.exists(data[285:256]))
+      leaf_request_count[data[285:256]]++;
+    else
+      leaf_request_count[data[285:256]] = 1;
+    leaf_request_tmax[data[285:256]] = data[255:224];
 
     // A leaf that left the tile after the opaque hit that ended its ray's walk carries that hit's distance as its
     // t-max, which no earlier leaf can, since an accepted hit lowers the t-max.
     if (entry.ray >= 0 && rays[entry.ray].record_ended && data[255:224] == rays[entry.ray].record_tmax &&
-        rays[entry.ray].record_tmax != rays[entry.ray].f.tmax)
+        !passed_on(rays[entry.ray].record_tmax, rays[entry.ray].f.tmax))
       fail($sformatf("leaf request %h of %s carries the t-max %h of the any-hit that ended its walk", data,
                      ray_text(entry.ray), data[255:224]));
     answer = leaf_test(data[285:256], data[95:0], data[191:96], data[223:192], data[255:224], data[303:296],
@@ -209,8 +215,10 @@ module rtu_tb_tri
         tri_hit_data <= pending[chosen].answer;
         if (pending[chosen].ray >= 0 && pending[chosen].answer[8] && rays[pending[chosen].ray].first_hit_cycle < 0)
           rays[pending[chosen].ray].first_hit_cycle = cycle;
-        if (pending[chosen].ray >= 0)
+        if (pending[chosen].ray >= 0) begin
           apply_response(pending[chosen].ray, pending[chosen].answer);
+          rays[pending[chosen].ray].last_answer_cycle = cycle;
+        end
         pending.delete(chosen);
         tri_outstanding--;
         progress();
