@@ -50,6 +50,12 @@ The first pass to GDS asked for these last changes, each from the report line gi
      - the fill queue's next head with ``fill_pop`` last moves into ``rtu_fifo``, whose next-head outputs only the
        fill queue connects
      - the duplicates check: the fill queue's own storage and pointers of db4ba6f repeated ``rtu_fifo``'s
+   * - f4ed4c5
+     - the ray file's install write stores a dispatched subnormal t-max as the zero of its sign, so that the push
+       cull, the accept compare and the refill keep compare read the value that the box tester flushes
+     - a design bug against the interface's rule for subnormal inputs: with t-max 0x80000001 a child hit at +0 was
+       dropped at the push and the result (no hit) followed at once; the ``edges`` run's subnormal cases fail on
+       ee10b96 (12 errors) and pass on f4ed4c5 (56d013e)
 
 The port changes cost one cycle of fill latency. The bench on the frozen RTL passes all twelve runs, with 1,504 node
 tests per thousand cycles against the target of 1,500 (1,516 before) and 23 cycles from a root fill to its child's
@@ -63,3 +69,7 @@ fill to its child's request, as before, and the mutants leave the same six survi
 dispatch unit's reciprocal; ``make function``, 8 min). Commit c31c03f moves the fill queue's next head into the
 queue module, ``rtu_fifo``, which only the fill queue reads it from, so that the queue's storage is written once; the
 bench and the mutants give the same figures and survivors there (``make function``, 9 min).
+
+Commit f4ed4c5 changes the tile, so the tile was laid out again from synthesis. With the bench of 56d013e, ``make
+function`` on it passes its fifteen items at 1,504 node tests per thousand cycles, with coverage of 99.9% of lines
+and 99.2% of branches and the same six surviving mutants (12 min, three jobs).
