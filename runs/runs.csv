@@ -78,3 +78,7 @@ ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,pas
 top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 32 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
 top_route_10b,rtu_top,5_1_route_global (stopped in its repair),-177.5,-10029.7,-74.0,0,,,,,,the tree of top_route_10 with the global route stage of 370829b (weighting off after the first route) at eight threads; first route 35 extra iterations in 54.6 min beside another run; the same figures before repair; repair_design passed; the setup repair logged its 60th move at -62.1 ps and none in the next 11 min; stopped
 ci_15,both,.ci/run on a clean clone of b0cd784 with an empty HOME,,,,,,,,,9,passed in 8 min 30 s on an idle machine (SIGNOFF_JOBS = 15 by default)
+bench_subnormal_before,rtu_top,make bench (RTL of ee10b96 with the bench of 56d013e),,,,,,,,,,edges fails with 12 errors from the seven subnormal t-max cases (push cull leaf and internal child; 0x807fffff; accept at +0 and -0; refill); controls and the rest of edges pass; the bench of ee10b96 passes 15 of 15 on this RTL and so missed the bug
+function_12,rtu_top,make function (f4ed4c5 with the bench of 56d013e),,,,,,,,,12,bench 15 of 15; 1504 node tests per kcycle; 23 cycles fill to request; edges 86382 cycles of its 100000 watchdog; coverage lines 99.9% (1627 of 1629) branches 99.2% (630 of 635); mutants 96.7% (29 of 30) and 75% (15 of 20) with the same six survivors; three jobs
+top_place_11_scratch,rtu_top,3_3_place (scratch: views of the placed tile),16.8,,-11.7,,,,,,,ad0ab26 at six threads on tile views from 3_3_place (no tree in the tile); check_endpoints fatal: no unconstrained endpoint; its tree stage was stopped after five port hold rounds (877 registers short by up to 494.8 ps against a tile view without clock latency)
+ci_16,both,.ci/run on a clean clone of bb1f403 with an empty HOME,,,,,,,,,11,passed in 11 min 29 s with SIGNOFF_JOBS = 6 beside the tile's detailed route at eight threads; check-views-selftest passes
