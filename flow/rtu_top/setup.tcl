@@ -1,4 +1,5 @@
-# The tile's views come from its placed database. The SRAMs have one typical view, read at both corners.
+# The tile's views come from its routed and extracted database. The SRAMs have one typical view, read at both
+# corners.
 set top_macros [list \
     [list $build_dir/../rtu_tile/rtu_tile.lef $build_dir/../rtu_tile/rtu_tile_slow.lib $build_dir/../rtu_tile/rtu_tile_fast.lib]]
 foreach sram {fakeram_256x128 fakeram7_128x64 fakeram_256x64} {
