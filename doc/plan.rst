@@ -548,6 +548,8 @@ We give the top 550 ps of each such cycle and the tile the remaining 450 ps (420
      - 4,000 ps, 40% of the period
 
 The tile's sign-off configuration holds its constraint file to these figures. The top is timed with the tile's Liberty
-view, so a tile path that needs more than its share shows there as a failing top path. The placed tile's view bears the
-split out: its inputs need about 43 ps of setup at the pin, and its outputs change 150 to 215 ps after the clock (slow
-corner, ideal clock).
+view, so a tile path that needs more than its share shows there as a failing top path. Each level's views are written
+with ``scan_en`` free and without the flow's setup exceptions, so they carry the setup and hold checks of both modes at
+every scan input, and the session that writes a view stops when one of those checks is missing. The placed tile's view
+bears the split out: its inputs need about 43 ps of setup at the pin, and its outputs change 150 to 215 ps after the
+clock (slow corner, ideal clock).
