@@ -13,11 +13,26 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-puts "repair: [dict size $names] nets to route again: [lrange [dict keys $names] 0 19]"
 
 # The router can stop on a pin without an access point (DRT-1231), on a net that was not touched. A second
-# detailed_route in the same session then routes the whole block again from its guides, so the stage keeps the
-# route as it was and says so.
+# detailed_route in the same session would route the whole block again from its guides, so the stage starts again
+# in a new session, in which the nets on those pins lose their wires too (REPAIR_ACCESS_PINS). After three starts,
+# or when the same pins stop it again, the route is kept as it was.
+set access_pins {}
+if {[info exists ::env(REPAIR_ACCESS_PINS)]} {
+    set access_pins $::env(REPAIR_ACCESS_PINS)
+}
+# The router prints the database's names, escaped brackets included.
+foreach pin $access_pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set names [[$iterm getNet] getName] 1
+    }
+}
+puts "repair: [dict size $names] nets to route again: [lrange [dict keys $names] 0 19]"
 if {[dict size $names]} {
     global_route -start_incremental
     foreach name [dict keys $names] {
@@ -34,6 +49,20 @@ if {[dict size $names]} {
         set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
             set pin
         }]
+        set new_pins [lmap pin $pins {
+            if {$pin in $access_pins} continue
+            set pin
+        }]
+        set starts [expr {[info exists ::env(REPAIR_STARTS)] ? $::env(REPAIR_STARTS) : 1}]
+        if {[llength $new_pins] && $starts < 3} {
+            utl::warn FLW 35 "the repair route stopped ($message) on pins without access: $new_pins; the stage\
+                starts again"
+            set ::env(REPAIR_ACCESS_PINS) [concat $access_pins $new_pins]
+            set ::env(REPAIR_STARTS) [expr {$starts + 1}]
+            exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                $project_dir/flow/$design/route_repair.tcl >@ stdout 2>@ stderr
+            exit 0
+        }
         utl::warn FLW 34 "the repair route stopped ($message, pins without access: $pins), so the route is kept as it was"
         file copy -force $build_dir/5_2_route.odb $build_dir/5_3_route_repair.odb
         exit 0
