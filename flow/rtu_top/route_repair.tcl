@@ -168,6 +168,21 @@ dict for {name pins} [net_pins] {
         dict set changed $name 1
     }
 }
+# Pins without an access point that stopped an earlier start of the stage (REPAIR_ACCESS_PINS, see below) have their
+# nets routed anew too. The router prints the database's names, escaped brackets included.
+set access_pins {}
+if {[info exists ::env(REPAIR_ACCESS_PINS)]} {
+    set access_pins $::env(REPAIR_ACCESS_PINS)
+}
+foreach pin $access_pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set changed [[$iterm getNet] getName] 1
+    }
+}
 set destroyed 0
 foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
@@ -181,7 +196,8 @@ global_route -end_incremental -congestion_report_file $build_dir/5_3_route_repai
 
 # DETAILED ROUTE
 # A pin without an access point (DRT-1231) stops the router. A second route in this session would route the whole
-# top again from its guides, so the stage stops and names the pins.
+# top again from its guides, so the stage starts again in a new session with the nets on those pins added, up to
+# three starts, and stops when the same pins stop it again.
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $build_dir/5_3_route_repair.drc.rpt -droute_end_iter 5 -verbose 1} \
     message]
@@ -190,6 +206,20 @@ if {$failed} {
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
         set pin
     }]
+    set new_pins [lmap pin $pins {
+        if {$pin in $access_pins} continue
+        set pin
+    }]
+    set starts [expr {[info exists ::env(REPAIR_STARTS)] ? $::env(REPAIR_STARTS) : 1}]
+    if {[llength $new_pins] && $starts < 3} {
+        utl::warn FLW 81 "the repair route stopped ($message) on pins without access: $new_pins; the stage\
+            starts again"
+        set ::env(REPAIR_ACCESS_PINS) [concat $access_pins $new_pins]
+        set ::env(REPAIR_STARTS) [expr {$starts + 1}]
+        exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $project_dir/flow/rtu_top/route_repair.tcl \
+            >@ stdout 2>@ stderr
+        exit 0
+    }
     utl::error FLW 78 "the repair route stopped ($message), pins without access: $pins"
 }
 set violations [detailed_route_num_drvs]
