@@ -13,6 +13,12 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
+# Nets that the level's own repairs changed before this script
+if {[info exists changed_nets]} {
+    foreach name $changed_nets {
+        dict set names $name 1
+    }
+}
 
 # The router can stop on a pin without an access point (DRT-1231), on a net that was not touched. A second
 # detailed_route in the same session would route the whole block again from its guides, so the stage starts again
