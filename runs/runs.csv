@@ -82,3 +82,7 @@ bench_subnormal_before,rtu_top,make bench (RTL of ee10b96 with the bench of 56d0
 function_12,rtu_top,make function (f4ed4c5 with the bench of 56d013e),,,,,,,,,12,bench 15 of 15; 1504 node tests per kcycle; 23 cycles fill to request; edges 86382 cycles of its 100000 watchdog; coverage lines 99.9% (1627 of 1629) branches 99.2% (630 of 635); mutants 96.7% (29 of 30) and 75% (15 of 20) with the same six survivors; three jobs
 top_place_11_scratch,rtu_top,3_3_place (scratch: views of the placed tile),16.8,,-11.7,,,,,,,ad0ab26 at six threads on tile views from 3_3_place (no tree in the tile); check_endpoints fatal: no unconstrained endpoint; its tree stage was stopped after five port hold rounds (877 registers short by up to 494.8 ps against a tile view without clock latency)
 ci_16,both,.ci/run on a clean clone of bb1f403 with an empty HOME,,,,,,,,,11,passed in 11 min 29 s with SIGNOFF_JOBS = 6 beside the tile's detailed route at eight threads; check-views-selftest passes
+tile_route_8,rtu_tile,6_final (six router passes and a route repair),36.5,0,-6.3,0,0,63,,9238,116,new build folder at eight threads; RTL of f4ed4c5 and the constraints of 6ceeb6d; placement +24.3 ps; tree +2.2/+3.6 ps; global route -71.4 ps before repair and +10.8/+7.7 ps after; router 22615 3765 2726 266 133 62 in 56.9 min (21.4 GB); route repair on its second start (3676270; the first stopped on DRT-1231 at node_data_q[262]/SI) 1096 794 783 46 26 26 0; final figures on placement estimates
+signoff_tile_7,rtu_tile,signoff (tile_route_8 build),8.3,0,1.5,,0,63,,9238,38,SIGNOFF FAIL on clocks alone: clock slew 63.0 ps at TT against 60 on the 14 loads of clock_balance_40 (a BUFx2 delay buffer); 27 groups pass; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; drc on 36 of 169 windows; four jobs beside a top run
+top_route_11_scratch,rtu_top,5_1_route_global,-30.1,,5.0,0,,65,,,83,3b3e073 at six threads in a scratch folder on the views of tile_route_8 before its clock fix (hand-written keys); placement -18.0 ps; tree -79.1/+4.6 ps; global route no overflow after 36 extra iterations; -86.7 ps and hold -21.1 ps before repair; repair_design 823 buffers on 786 nets; setup repair finished (RSZ-0062 with two endpoints left); worst access_node into the node buffer SRAMs -30.1 ps; rst_n into the reset pipeline -25.0 ps
+top_route_11a,rtu_top,4_1_cts (stopped in the global route),-52.7,-358.7,4.8,,,65,,,,3b3e073 at eight threads on the views of tile_route_8 before its clock fix; placement +13.6 ps; tree worst l1_req_ready into the request registers; 877 registers on the early port branch; port hold rounds 739 543 1 0; tiles' registers at 805.5 ps SS and 503.6 ps FF; stopped when the tile's route repair changed
