@@ -140,3 +140,13 @@ top-level figures rest on the tile's abstract from its placed database, so they 
        crossbar's selects are registered and the fill queue's pop chooses last (RTL after freeze); a resistance-aware
        global route cuts the top's TNS before repair tenfold; ``rst_n`` cannot be registered at its pin (the shared
        reset), so it moves beside the clock pin; the node base's midway registers go to the spine's middle
+   * - ``tile_route_8.rst``
+     - ``rtu_tile``
+     - the tile laid out again for the subnormal t-max and the scan checks in its views; a pin without access point
+       stops the route repair, which now starts again with that pin's net; one BUFx2 delay buffer behind 14
+       registers breaks the clock slew limit at sign-off, and the route repair resizes such buffers
+   * - ``top_route_11.rst``
+     - ``rtu_top``
+     - the reset pipeline's first stages leave the early port branch, the placement stops on an unconstrained
+       endpoint (there is none), and the global route's repair runs to its end for the first time since the ninth
+       pass, at -30.1 ps on a scratch build
