@@ -86,3 +86,4 @@ tile_route_8,rtu_tile,6_final (six router passes and a route repair),36.5,0,-6.3
 signoff_tile_7,rtu_tile,signoff (tile_route_8 build),8.3,0,1.5,,0,63,,9238,38,SIGNOFF FAIL on clocks alone: clock slew 63.0 ps at TT against 60 on the 14 loads of clock_balance_40 (a BUFx2 delay buffer); 27 groups pass; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; drc on 36 of 169 windows; four jobs beside a top run
 top_route_11_scratch,rtu_top,5_1_route_global,-30.1,,5.0,0,,65,,,83,3b3e073 at six threads in a scratch folder on the views of tile_route_8 before its clock fix (hand-written keys); placement -18.0 ps; tree -79.1/+4.6 ps; global route no overflow after 36 extra iterations; -86.7 ps and hold -21.1 ps before repair; repair_design 823 buffers on 786 nets; setup repair finished (RSZ-0062 with two endpoints left); worst access_node into the node buffer SRAMs -30.1 ps; rst_n into the reset pipeline -25.0 ps
 top_route_11a,rtu_top,4_1_cts (stopped in the global route),-52.7,-358.7,4.8,,,65,,,,3b3e073 at eight threads on the views of tile_route_8 before its clock fix; placement +13.6 ps; tree worst l1_req_ready into the request registers; 877 registers on the early port branch; port hold rounds 739 543 1 0; tiles' registers at 805.5 ps SS and 503.6 ps FF; stopped when the tile's route repair changed
+ci_17,both,.ci/run on a clean clone of a5d1f09 with an empty HOME,,,,,,,,,11,passed with SIGNOFF_JOBS = 6 beside the tile's route repair at eight threads

@@ -54,7 +54,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 8 min 30 s on an idle machine; 10 min 38 s with four sign-off jobs beside two top global route stages | b0cd784 (`ci_15`); 9bfac90 (`ci_14`) |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 11 min 20 s with six sign-off jobs beside the tile's route repair; 8 min 30 s on an idle machine | a5d1f09 (`ci_17`); b0cd784 (`ci_15`) |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on `clocks` alone (clock slew 63.0 ps at TT against 60 on the 14 loads of one delay buffer), 27 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%; the tenth pass's tile passed (`signoff_tile_6`). Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: 3676270, `tile_route_8` build before its clock fix, `signoff_tile_7`; 860d16f, `signoff_tile_6`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
@@ -75,9 +75,9 @@ Open items are listed in `signoff/pending` and in the run records.
 
 It checks that the tools are installed and runs `make ci`: the model tests, RTL lint, the unit benches of the box
 tester, reciprocal, tile and top, `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants` (`make
-function`, with coverage since the RTL freeze), the tile flow
-through global placement with the floorplan and scan check and its fault test, and `signoff run --early` on both
-levels.
+function`, with coverage since the RTL freeze), the tile flow through global placement with the floorplan and scan
+check and its fault test, the self-test of the timing views' scan input check (`make check-views-selftest`), and
+`signoff run --early` on both levels.
 
 Other targets: `make model` (tests and case regeneration), `make bench`, one target per flow stage (`make tile-synth`
 ... `tile-place`, `tile-cts`, `tile-route-global`, `tile-route`, `tile-final`, `tile-gds`, `tile-views`, and the same
@@ -92,9 +92,9 @@ violations and is keyed apart from a full route (an empty value routes until the
 and 5, the routes of the last passes, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
 the top's global route keep the overflow left after N extra iterations, keyed the same way.
 
-CI aims at 20 minutes. Its last run on a clean clone (b0cd784, with an empty HOME on an idle machine) passed in
-8 min 30 s; beside two top runs, with four sign-off jobs, it took 10 min 38 s (9bfac90). The bench, coverage and mutants and the tile's flow start first,
-and the top's early run goes beside the tile's flow.
+CI aims at 20 minutes. Its last run on a clean clone (a5d1f09, with an empty HOME and six sign-off jobs beside the
+tile's route repair) passed in 11 min 20 s; on an idle machine it took 8 min 30 s (b0cd784). The bench, coverage and
+mutants and the tile's flow start first, and the top's early run goes beside the tile's flow.
 
 ## Tools
 
