@@ -85,3 +85,13 @@ The route repair of aa9545f resizes every delay buffer over 80 ps at SS on place
 ``clock_balance_40``, the next 74.0 ps) to BUFx3 before it routes, holds every other cell while the buffer is
 legalised, and routes its two nets with the router's. The tree stage itself still sizes the buffers blindly; a
 change there would rebuild the tile from its tree, and waits for the next build.
+
+Open
+----
+
+- The rebuilt tile with the resized delay buffer had not been signed off when this record was written.
+- The tree stage sizes its balancing delay buffers without looking at their load; the route repair catches the
+  worst of them afterwards.
+- ``duplicates --change --base ee10b96`` finds the restart on a pin without access point, and the holding of every
+  other cell while new cells are legalised, written twice: in the tile's route repair and in the top's. Folding them
+  into one file changes the tile's route repair key, so it waits for the tile's next build.
