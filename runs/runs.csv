@@ -87,3 +87,4 @@ signoff_tile_7,rtu_tile,signoff (tile_route_8 build),8.3,0,1.5,,0,63,,9238,38,SI
 top_route_11_scratch,rtu_top,5_1_route_global,-30.1,,5.0,0,,65,,,83,3b3e073 at six threads in a scratch folder on the views of tile_route_8 before its clock fix (hand-written keys); placement -18.0 ps; tree -79.1/+4.6 ps; global route no overflow after 36 extra iterations; -86.7 ps and hold -21.1 ps before repair; repair_design 823 buffers on 786 nets; setup repair finished (RSZ-0062 with two endpoints left); worst access_node into the node buffer SRAMs -30.1 ps; rst_n into the reset pipeline -25.0 ps
 top_route_11a,rtu_top,4_1_cts (stopped in the global route),-52.7,-358.7,4.8,,,65,,,,3b3e073 at eight threads on the views of tile_route_8 before its clock fix; placement +13.6 ps; tree worst l1_req_ready into the request registers; 877 registers on the early port branch; port hold rounds 739 543 1 0; tiles' registers at 805.5 ps SS and 503.6 ps FF; stopped when the tile's route repair changed
 ci_17,both,.ci/run on a clean clone of a5d1f09 with an empty HOME,,,,,,,,,11,passed with SIGNOFF_JOBS = 6 beside the tile's route repair at eight threads
+tile_route_8b,rtu_tile,6_final (route repair of aa9545f on the route of tile_route_8),36.5,0,-6.3,0,0,63,,9238,82,clock_balance_40 resized to BUFx3 (88.2 ps at SS on estimates); route repair second start 1104 794 778 63 14 14 0; its first session was killed out of memory beside CI while the second ran and the stage key was written by hand from its inputs; clock slew of clock_balance_40's loads under 45 ps at TT on the extracted route (was 63.0 ps); views with scan setup and hold checks

@@ -86,9 +86,25 @@ The route repair of aa9545f resizes every delay buffer over 80 ps at SS on place
 legalised, and routes its two nets with the router's. The tree stage itself still sizes the buffers blindly; a
 change there would rebuild the tile from its tree, and waits for the next build.
 
+The clock fix
+-------------
+
+The route repair of aa9545f ran on the same detailed route (``tile_route_8b``). It resized ``clock_balance_40``
+alone (``clock delay buffer clock_balance_40: 88.2 ps of slew at its loads, resized to BUFx3``) and added its two
+nets to the 27 of the router's report. Its first start stopped on the same pin as before, and the second rerouted 30
+nets and ended with no violation (1,104, 794, 778, 63, 14, 14 and 0).
+
+The restart holds the first session, with its database, while the second runs, and the two together took about 40
+GB. With CI running beside them the kernel killed the first session (out of memory) half an hour before the second
+finished. The second saved its database with no violation, but make saw the first session's exit and wrote no key.
+The stage's key was then written by hand from the stage's inputs, as make would have written it, and the final
+stage and the GDS ran on from it. A rebuild from a clean folder runs the stage again and needs the 40 GB once more.
+
 Open
 ----
 
+- The route repair's restart keeps its first session alive; the next change to the stage should start the second
+  session from make instead, so that one database is held at a time.
 - The rebuilt tile with the resized delay buffer had not been signed off when this record was written.
 - The tree stage sizes its balancing delay buffers without looking at their load; the route repair catches the
   worst of them afterwards.

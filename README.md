@@ -11,9 +11,9 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 **The design is not signed off.** The tile was laid out again for the subnormal t-max mend and the scan checks
 in its views (runs/tile_route_8.rst). It routes with no violation, and its sign-off run passed every group but
-`clocks`: one delay buffer of the tree gives its 14 registers 63.0 ps of clock slew at TT against 60. The route
-repair now resizes such buffers, and the tile is rebuilt from that stage; until that build's sign-off run reports,
-neither level is signed off. The top has not been routed in detail since its seventh pass. In its eleventh pass
+`clocks`: one delay buffer of the tree gave its 14 registers 63.0 ps of clock slew at TT against 60. The route
+repair now resizes such buffers, and the tile rebuilt from that stage (`tile_route_8b`) reads under 45 ps there on
+its extracted route; until that build's sign-off run reports, neither level is signed off. The top has not been routed in detail since its seventh pass. In its eleventh pass
 (runs/top_route_11.rst) a scratch build on the tile's views from before the clock fix reaches global route with no
 overflow and ends the stage's repair at -30.1 ps, the first repair to finish since the ninth pass; the build of
 record starts again on the fixed tile's views. `signoff/pending` lists every check of the top that is still open,
