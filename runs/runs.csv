@@ -88,3 +88,8 @@ top_route_11_scratch,rtu_top,5_1_route_global,-30.1,,5.0,0,,65,,,83,3b3e073 at s
 top_route_11a,rtu_top,4_1_cts (stopped in the global route),-52.7,-358.7,4.8,,,65,,,,3b3e073 at eight threads on the views of tile_route_8 before its clock fix; placement +13.6 ps; tree worst l1_req_ready into the request registers; 877 registers on the early port branch; port hold rounds 739 543 1 0; tiles' registers at 805.5 ps SS and 503.6 ps FF; stopped when the tile's route repair changed
 ci_17,both,.ci/run on a clean clone of a5d1f09 with an empty HOME,,,,,,,,,11,passed with SIGNOFF_JOBS = 6 beside the tile's route repair at eight threads
 tile_route_8b,rtu_tile,6_final (route repair of aa9545f on the route of tile_route_8),36.5,0,-6.3,0,0,63,,9238,82,clock_balance_40 resized to BUFx3 (88.2 ps at SS on estimates); route repair second start 1104 794 778 63 14 14 0; its first session was killed out of memory beside CI while the second ran and the stage key was written by hand from its inputs; clock slew of clock_balance_40's loads under 45 ps at TT on the extracted route (was 63.0 ps); views with scan setup and hold checks
+ci_18,both,.ci/run on a clean clone of 672c49e with an empty HOME,,,,,,,,,12,passed in 11 min 46 s with SIGNOFF_JOBS = 4 beside the tile's sign-off and the top's placement
+signoff_tile_8,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,30,SIGNOFF FAIL on clocks only through its pending row (nothing fails under rtu_tile:clocks); clock slew 51.8 ps at TT; 27 groups pass; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; row removed
+signoff_tile_8_clocks,rtu_tile,signoff --only lock clocks (tile_route_8b; pending row removed),,,,,,,,,11,clocks passes 10 of 10
+signoff_tile_9,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,24,SIGNOFF PASS: 28 groups pass; clock slew 51.8 ps; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; mutants 96.7% and 95%; drc on 36 of 169 windows; six jobs beside the top's tree stage
+top_route_11b,rtu_top,4_1_cts (global route running at landing),-26.8,-146.4,4.6,,,,,,,7857b34 at eight threads on the views of tile_route_8b; placement +36.3 ps; tree worst l1_req_ready into five l1_req_addr registers; port hold rounds 751 498 11 0; tiles' registers at 805.6 ps SS and 503.6 ps FF

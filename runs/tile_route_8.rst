@@ -100,12 +100,23 @@ finished. The second saved its database with no violation, but make saw the firs
 The stage's key was then written by hand from the stage's inputs, as make would have written it, and the final
 stage and the GDS ran on from it. A rebuild from a clean folder runs the stage again and needs the 40 GB once more.
 
+Sign-off of the clock fix
+-------------------------
+
+``signoff_tile_8`` on ``tile_route_8b`` (``-j 6``, 29.7 minutes) passed the same 27 groups, and ``clocks`` failed
+only on its pending row (``nothing fails under the pending row rtu_tile:clocks: remove the row``). The clock slew is
+51.8 ps at TT (``clock_balance_1``'s loads), setup +8.3 ps at SS, hold +1.5 ps at FF, port skew 14.4 ps, clock skew
+81.6 ps, static drop 0.041% and power 2.24 mW. With the row removed, ``signoff run --only lock,clocks``
+(``signoff_tile_8_clocks``) passed 10 of 10 items, and the full run again (``signoff_tile_9``, ``-j 6``, 24.4 minutes
+beside the top's tree stage) gave ``SIGNOFF PASS rtu_tile: 28 passed`` with the same figures.
+
+.. image:: rtu_tile_final_8.png
+
 Open
 ----
 
 - The route repair's restart keeps its first session alive; the next change to the stage should start the second
   session from make instead, so that one database is held at a time.
-- The rebuilt tile with the resized delay buffer had not been signed off when this record was written.
 - The tree stage sizes its balancing delay buffers without looking at their load; the route repair catches the
   worst of them afterwards.
 - ``duplicates --change --base ee10b96`` finds the restart on a pin without access point, and the holding of every

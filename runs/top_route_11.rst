@@ -16,7 +16,7 @@ Changes
   those of the routed tile.
 - 8eead22: ``rst_n`` is left out of ``input_fanout_registers``, so the reset pipeline's first stages hang on the main
   roots. After the tree ``rst_n -> u_reset_pipe/stage_q`` reads -11.5 ps on the scratch run below, against -101.6 ps
-  at the eleventh pass's trial global route on the early branch (runs/top_route_10.rst).
+  at the tenth pass record's trial global route (``top_route_11_trial``) on the early branch (runs/top_route_10.rst).
 - 3b3e073: the top's route repair starts again on a pin without access point, as the tile's does
   (runs/tile_route_8.rst).
 
@@ -47,6 +47,12 @@ Runs
      - +13.6 ps, 65% utilization
      - -52.7 / +4.8 ps, TNS -358.7 ps
      - eight threads, the build of main; stopped in its global route when the tile's route repair changed
+   * - ``top_route_11b``
+     - routed tile of ``tile_route_8b``, with the clock fix
+     - +36.3 ps
+     - -26.8 / +4.6 ps, TNS -146.4 ps
+     - eight threads, the build of record at 7857b34 (the flow of main's head); its global route was running when
+       this record was written
 
 After the tree of ``top_route_11a`` the worst paths are ``l1_req_ready`` into the miss queue's request registers
 (-52.7 ps on three ``l1_req_tag`` bits, -48.6 ps on five ``l1_req_addr`` bits, depth 7) and the reset pipeline into
@@ -84,3 +90,24 @@ Hold is +5.0 ps at FF, and the route has no overflow (M7 3.5% used). Before the 
 (-80.3 ps). This is the first global route of the top whose repair finished since the ninth pass, and it is within
 the -50 ps that closure asks before a detailed route; it rests on the tile's views from before the tile's clock fix,
 so it is not a build of record.
+
+The build of record
+-------------------
+
+``top_route_11b`` runs on the views of the tile with the clock fix, at eight threads in the build folder of main.
+Its placement meets with +36.3 ps, and after its tree it reads -26.8 ps with TNS -146.4 ps and hold +4.6 ps, the
+best tree of any pass: what is left is ``l1_req_ready`` into the miss queue's request registers (-26.8 ps on five
+``l1_req_addr`` bits and -22.9 ps on three ``l1_req_tag`` bits, depth 7). The port hold rounds found 751, 498, 11
+and 0 registers short, and the tiles' registers stand at 805.6 ps at SS and 503.7 ps at FF.
+
+.. image:: rtu_top_place_11.png
+
+Open
+----
+
+- The build of record's global route, detailed route, route repair, final stage, GDS and views, then the top's
+  sign-off; every top row of ``signoff/pending`` stays open with the figures above.
+- ``rst_n`` into the reset pipeline still misses by 25.0 ps at the scratch global route on the main root: the east
+  region's first stage stands far from the pin's buffer.
+- The block's own Liberty, and the top's shift-mode run on the paths into the tiles' ``scan_in`` pins, wait for the
+  routed top.

@@ -9,15 +9,14 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 
 ![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
 
-**The design is not signed off.** The tile was laid out again for the subnormal t-max mend and the scan checks
-in its views (runs/tile_route_8.rst). It routes with no violation, and its sign-off run passed every group but
-`clocks`: one delay buffer of the tree gave its 14 registers 63.0 ps of clock slew at TT against 60. The route
-repair now resizes such buffers, and the tile rebuilt from that stage (`tile_route_8b`) reads under 45 ps there on
-its extracted route; until that build's sign-off run reports, neither level is signed off. The top has not been routed in detail since its seventh pass. In its eleventh pass
-(runs/top_route_11.rst) a scratch build on the tile's views from before the clock fix reaches global route with no
-overflow and ends the stage's repair at -30.1 ps, the first repair to finish since the ninth pass; the build of
-record starts again on the fixed tile's views. `signoff/pending` lists every check of the top that is still open,
-with its figure, and `runs/` holds the history of the passes.
+**The design is not signed off.** The tile is: laid out again for the subnormal t-max mend and the scan checks in
+its views, it routes with no violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_8.rst). A
+first build of it failed sign-off on one delay buffer of the tree, which gave its 14 registers 63.0 ps of clock slew
+at TT against 60; the route repair now resizes such buffers. The top has not been routed in detail since its seventh
+pass. In its eleventh pass (runs/top_route_11.rst) the build of record places at +36.3 ps and reads -26.8 ps after
+its tree, and a scratch build on the tile's earlier views reaches global route with no overflow and ends the stage's
+repair at -30.1 ps, the first repair to finish since the ninth pass. `signoff/pending` lists every check of the top
+that is still open, with its figure, and `runs/` holds the history of the passes.
 
 ## Targets and measured results
 
@@ -30,17 +29,17 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 |---|---|---|---|
 | Throughput, `bench_node_tests_per_kcycle` | at least 1,500 | 1,504 | f4ed4c5 with the bench of 56d013e, `make function` (`function_12`) |
 | Bench runs | all pass | 15 of 15 items pass; `edges` holds the subnormal t-max cases, which fail on the RTL before the mend (`bench_subnormal_before`) | same run |
-| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20), the same six survivors; tile's 96.7% and 95% | f4ed4c5, `function_12`; tile: `signoff_tile_7` |
+| Mutants, general and control | 85% and 70% | top's configuration 96.7% (29 of 30) and 75% (15 of 20), the same six survivors; tile's 96.7% and 95% | f4ed4c5, `function_12`; tile: `signoff_tile_9` |
 | Coverage, lines and branches | 90% each | 99.9% and 99.2% | f4ed4c5, `function_12` |
 | Read to push | at most 14 cycles | 14 by the pipeline (plan, Pipeline and latency); at the ports, 22 or 23 cycles on an idle block from the edge that takes a root's fill to the first cycle with its child's request valid on `l1_req_valid` (23 in the workload run) | 919f726, workload run |
 | Refine seen by the next cycle's reads, no node beyond t-max requested | shown by the bench | `refine` run passes on the RTL, and sign-off's gatesim passes it on the final netlists (`final/test=refine` from four starts; the tile in `signoff_tile_4`, the top in `signoff_top_2`) | 5796740 (`bench_9`); f2fa7c1; 54bc25b |
 | Tile setup at SS after placement (R13) | WNS -50 ps or better | +24.3 ps | 6ceeb6d, `tile_route_8` |
-| Top setup at SS after placement (R13) | WNS -50 ps or better | +13.6 ps, on the tile's views from before its clock fix | 3b3e073, `top_route_11a` |
+| Top setup at SS after placement (R13) | WNS -50 ps or better | +36.3 ps | 7857b34, `top_route_11b` |
 | Tile after clock tree | setup and hold met, port registers within 30 ps of their mean | setup +2.2 ps, hold +3.6 ps; port registers -14.6 to +14.7 ps of the mean; 32 other registers up to 47.6 ps late | 6ceeb6d, `tile_route_8` |
 | Tile after global route | setup and hold met, no overflow | setup +10.8 ps (-71.4 ps before the stage's repair), hold +7.7 ps, no overflow | 6ceeb6d, `tile_route_8` |
 | Tile detailed route | no violation | none: six router passes (22,615, 3,765, 2,726, 266, 133, 62), and the route repair, on its second start, cleared the 62 | 6ceeb6d and 3676270, `tile_route_8` |
-| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +8.3 ps at SS, hold +1.5 ps at FF; port skew 14.4 ps of 50 | 3676270, `tile_route_8` build before its clock fix, `signoff_tile_7` (runs/tile_route_8.rst) |
-| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -52.7 ps (`l1_req_ready` into the request registers), TNS -358.7 ps, hold +4.8 ps; the tiles' registers at 805.5 ps at SS; clock slew not measured on this tree | 3b3e073, `top_route_11a`, on the tile's views from before its clock fix |
+| Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +8.3 ps at SS, hold +1.5 ps at FF; port skew 14.4 ps of 50; clock slew 51.8 ps of 60 | aa9545f, `tile_route_8b` build, `signoff_tile_9` (runs/tile_route_8.rst) |
+| Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -26.8 ps (`l1_req_ready` into five request registers), TNS -146.4 ps, hold +4.6 ps; the tiles' registers at 805.6 ps at SS; clock slew not measured on this tree | 7857b34, `top_route_11b` |
 | Top global route overflow (R12) | none in the spine | none, after 36 extra iterations of a resistance-aware route; setup -86.7 ps before the stage's repair and -30.1 ps after it (`access_node` into the node buffer SRAMs), hold +5.0 ps | 3b3e073 at six threads, `top_route_11_scratch` (scratch folder, the tile's views from before its clock fix) |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 63% final | `tile_route_8` (final stage report) |
@@ -55,7 +54,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 11 min 20 s with six sign-off jobs beside the tile's route repair; 8 min 30 s on an idle machine | a5d1f09 (`ci_17`); b0cd784 (`ci_15`) |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF FAIL` on `clocks` alone (clock slew 63.0 ps at TT against 60 on the 14 loads of one delay buffer), 27 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%; the tenth pass's tile passed (`signoff_tile_6`). Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: 3676270, `tile_route_8` build before its clock fix, `signoff_tile_7`; 860d16f, `signoff_tile_6`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%; the build before its clock fix failed `clocks` alone (63.0 ps of clock slew at TT, `signoff_tile_7`). Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; before the fix `signoff_tile_7`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
