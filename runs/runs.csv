@@ -75,7 +75,7 @@ function_10,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL 
 function_10_reset,rtu_top,signoff --only lock design bench coverage mutants -j 6 (a port register for rst_n; not kept),,,,,,,,,2,bench 13 of 15: reset (a leaf request with no ray in flight at cycle 894) and refine (sched_in_ready high in reset at cycle 933) fail; stopped before the mutants
 function_11,rtu_top,signoff --only lock design bench coverage mutants -j 6 (RTL of c31c03f),,,,,,,,,9,all pass: bench 15 of 15 at 1504 node tests per kcycle; coverage lines 99.9% and branches 99.2%; mutants 96.7% and 75% with the same six survivors
 ci_14,both,.ci/run on a clean clone of 9bfac90 with an empty HOME,,,,,,,,,11,passed in 10 min 38 s with four sign-off jobs beside two top global route stages
-top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 32 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
+top_route_11_trial,rtu_top,5_1_route_global (before repair; the repair stopped),-101.6,-6706.3,-19.0,0,,,,,placement of eb71414 at six threads (top_place_10_midway) on the RTL of db4ba6f; tree of fa99b8f -45.9/+4.7 ps TNS -208.6 ps; global route stage of 370829b at eight threads: 32 extra iterations in 46.9 min; worst rst_n into the east region's first stage; repair_design stopped with GRT-0183 (heap underflow in 3D maze routing) on an incremental route, no database
 top_route_10b,rtu_top,5_1_route_global (stopped in its repair),-177.5,-10029.7,-74.0,0,,,,,,the tree of top_route_10 with the global route stage of 370829b (weighting off after the first route) at eight threads; first route 35 extra iterations in 54.6 min beside another run; the same figures before repair; repair_design passed; the setup repair logged its 60th move at -62.1 ps and none in the next 11 min; stopped
 ci_15,both,.ci/run on a clean clone of b0cd784 with an empty HOME,,,,,,,,,9,passed in 8 min 30 s on an idle machine (SIGNOFF_JOBS = 15 by default)
 bench_subnormal_before,rtu_top,make bench (RTL of ee10b96 with the bench of 56d013e),,,,,,,,,,edges fails with 12 errors from the seven subnormal t-max cases (push cull leaf and internal child; 0x807fffff; accept at +0 and -0; refill); controls and the rest of edges pass; the bench of ee10b96 passes 15 of 15 on this RTL and so missed the bug
@@ -92,4 +92,4 @@ ci_18,both,.ci/run on a clean clone of 672c49e with an empty HOME,,,,,,,,,12,pas
 signoff_tile_8,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,30,SIGNOFF FAIL on clocks only through its pending row (nothing fails under rtu_tile:clocks); clock slew 51.8 ps at TT; 27 groups pass; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; row removed
 signoff_tile_8_clocks,rtu_tile,signoff --only lock clocks (tile_route_8b; pending row removed),,,,,,,,,11,clocks passes 10 of 10
 signoff_tile_9,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,24,SIGNOFF PASS: 28 groups pass; clock slew 51.8 ps; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; mutants 96.7% and 95%; drc on 36 of 169 windows; six jobs beside the top's tree stage
-top_route_11b,rtu_top,4_1_cts (global route running at landing),-26.8,-146.4,4.6,,,,,,,7857b34 at eight threads on the views of tile_route_8b; placement +36.3 ps; tree worst l1_req_ready into five l1_req_addr registers; port hold rounds 751 498 11 0; tiles' registers at 805.6 ps SS and 503.6 ps FF
+top_route_11b,rtu_top,5_1_route_global,-5.8,,5.0,0,,,,,76,7857b34 at eight threads on the views of tile_route_8b; placement +36.3 ps; tree -26.8/+4.6 ps TNS -146.4 ps worst l1_req_ready into five l1_req_addr registers; port hold rounds 751 498 11 0; tiles' registers at 805.6 ps SS and 503.6 ps FF; global route 32 extra iterations; -147.7 ps and hold -48.9 ps before repair (access_fill into the rows request registers); setup repair met in 184 moves; worst read_q into head_node -5.8 ps

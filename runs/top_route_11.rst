@@ -51,8 +51,8 @@ Runs
      - routed tile of ``tile_route_8b``, with the clock fix
      - +36.3 ps
      - -26.8 / +4.6 ps, TNS -146.4 ps
-     - eight threads, the build of record at 7857b34 (the flow of main's head); its global route was running when
-       this record was written
+     - eight threads, the build of record at 7857b34 (the flow of main's head); global route -5.8 / +5.0 ps after
+       its repair, no overflow
 
 After the tree of ``top_route_11a`` the worst paths are ``l1_req_ready`` into the miss queue's request registers
 (-52.7 ps on three ``l1_req_tag`` bits, -48.6 ps on five ``l1_req_addr`` bits, depth 7) and the reset pipeline into
@@ -102,12 +102,35 @@ and 0 registers short, and the tiles' registers stand at 805.6 ps at SS and 503.
 
 .. image:: rtu_top_place_11.png
 
+Its global route converged with no overflow after 32 extra iterations (M7 3.4% used) and read -147.7 ps and hold
+-48.9 ps before its repair, led this time by ``u_bank_arbiter/access_fill`` into the rows' ``request_valid_q``,
+``request_read_q`` and ``tile_req_credit`` (depth 16 and 17, 39 endpoints) and into four row clock gates. The setup
+repair ran to its end in 184 moves and met (+0.026 ps, no violating endpoint), and after the port hold round and the
+incremental route of the changed cells the stage ends at -5.8 ps and hold +5.0 ps at FF, 76 minutes after it
+started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Slack
+     - Group
+   * - 1
+     - -5.8 ps
+     - ``u_fill_queue/u_queue.read_q -> head_node``, depth 13
+   * - 1
+     - -2.7 ps
+     - ``u_reset_pipe/stage_q -> u_fill_queue/port_valid_q``, depth 10
+
+That is timing nearly met with no overflow, which the closure asks before the detailed route. The route was not
+started in this stop.
+
 Open
 ----
 
-- The build of record's global route, detailed route, route repair, final stage, GDS and views, then the top's
+- The build of record's detailed route, route repair, final stage, GDS and views, then the top's
   sign-off; every top row of ``signoff/pending`` stays open with the figures above.
-- ``rst_n`` into the reset pipeline still misses by 25.0 ps at the scratch global route on the main root: the east
-  region's first stage stands far from the pin's buffer.
+- ``rst_n`` into the reset pipeline missed by 25.0 ps at the scratch global route on the main root; the build of
+  record's global route no longer lists it.
 - The block's own Liberty, and the top's shift-mode run on the paths into the tiles' ``scan_in`` pins, wait for the
   routed top.

@@ -13,9 +13,9 @@ stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray sta
 its views, it routes with no violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_8.rst). A
 first build of it failed sign-off on one delay buffer of the tree, which gave its 14 registers 63.0 ps of clock slew
 at TT against 60; the route repair now resizes such buffers. The top has not been routed in detail since its seventh
-pass. In its eleventh pass (runs/top_route_11.rst) the build of record places at +36.3 ps and reads -26.8 ps after
-its tree, and a scratch build on the tile's earlier views reaches global route with no overflow and ends the stage's
-repair at -30.1 ps, the first repair to finish since the ninth pass. `signoff/pending` lists every check of the top
+pass. In its eleventh pass (runs/top_route_11.rst) the build of record places at +36.3 ps, reads -26.8 ps after its
+tree, and ends its global route with no overflow at -5.8 ps and hold +5.0 ps, the first global route repair to finish
+since the ninth pass; its detailed route has not been run. `signoff/pending` lists every check of the top
 that is still open, with its figure, and `runs/` holds the history of the passes.
 
 ## Targets and measured results
@@ -40,7 +40,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Tile detailed route | no violation | none: six router passes (22,615, 3,765, 2,726, 266, 133, 62), and the route repair, on its second start, cleared the 62 | 6ceeb6d and 3676270, `tile_route_8` |
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +8.3 ps at SS, hold +1.5 ps at FF; port skew 14.4 ps of 50; clock slew 51.8 ps of 60 | aa9545f, `tile_route_8b` build, `signoff_tile_9` (runs/tile_route_8.rst) |
 | Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -26.8 ps (`l1_req_ready` into five request registers), TNS -146.4 ps, hold +4.6 ps; the tiles' registers at 805.6 ps at SS; clock slew not measured on this tree | 7857b34, `top_route_11b` |
-| Top global route overflow (R12) | none in the spine | none, after 36 extra iterations of a resistance-aware route; setup -86.7 ps before the stage's repair and -30.1 ps after it (`access_node` into the node buffer SRAMs), hold +5.0 ps | 3b3e073 at six threads, `top_route_11_scratch` (scratch folder, the tile's views from before its clock fix) |
+| Top global route overflow (R12) | none in the spine | none, after 32 extra iterations of a resistance-aware route; setup -147.7 ps before the stage's repair (`access_fill` into the rows' request registers) and -5.8 ps after it, hold +5.0 ps | 7857b34, `top_route_11b` |
 | Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
 | Tile utilization | 58% at the start | 63% final | `tile_route_8` (final stage report) |
 | Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
