@@ -44,13 +44,25 @@ proc report_repair {label file} {
     return $figures
 }
 
+# STAGES
+# The stage repairs the detailed route. Run again on its own result with the clock left as it is, it is the route ECO
+# (route_eco.tcl), which mends what the new wires of the clock branches and the repair's cells broke.
+set source_stage 5_2_route
+set repair_stage 5_3_route_repair
+set repair_clock 1
+if {[info exists ::env(REPAIR_SOURCE)]} {
+    set source_stage $::env(REPAIR_SOURCE)
+    set repair_stage $::env(REPAIR_STAGE)
+    set repair_clock $::env(REPAIR_CLOCK)
+}
+
 # EXTRACTION
 # Extraction rewrites the wires of the database that it reads, so the routed top is extracted in a session of its
 # own and this one reads the SPEF.
-exec env EXTRACT_STAGE=5_2_route openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+exec env EXTRACT_STAGE=$source_stage openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     $project_dir/flow/rtu_top/extract.tcl >@ stdout 2>@ stderr
 
-load_stage 5_2_route $top_macros
+load_stage $source_stage $top_macros
 set_dont_use $dont_use_cells
 keep_port_hold
 set_propagated_clock [all_clocks]
@@ -60,14 +72,14 @@ set block [ord::get_db_block]
 # TIMING ON THE ROUTED WIRES
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read, so
 # the constraints are read again once the wires are annotated.
-read_extracted_spef $build_dir/5_2_route.spef
+read_extracted_spef $build_dir/$source_stage.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set before [report_repair before $build_dir/5_3_route_repair.before.rpt]
+set before [report_repair before $build_dir/$repair_stage.before.rpt]
 
 # ROUTER REPORT
-set report [open $build_dir/5_2_route.drc.rpt]
+set report [open $build_dir/$source_stage.drc.rpt]
 set router_report [read $report]
 close $report
 dict set before router [regexp -all {violation type:} $router_report]
@@ -104,19 +116,67 @@ est::set_parasitics_src placement
 # taps lay from 595.7 to 719.5 ps at SS against 622.5 ps at the tiles' registers (top_route_7). The roots and the
 # early branches are trimmed once more from the extracted arrivals, as at global route, and the nets that change
 # are routed again below.
-set offsets [dict create]
-foreach inst [$block getInsts] {
-    if {[string match clock_tap_*_port [$inst getName]]} {
-        dict set offsets [$inst getName] {slow 35.0 fast 22.0}
-    }
-}
-set tap_report $build_dir/5_3_route_repair.clock.rpt
+set tap_report $build_dir/$repair_stage.clock.rpt
 file delete $tap_report
 set means [tap_means]
 report_tap_means $means $tap_report extracted
-set targets [dict create slow [expr {[dict get $means tiles slow] + 20.0}] fast [expr {[dict get $means tiles fast] + 12.0}]]
-set tap_changes [trim_roots_late $targets $offsets 0.99]
-incr tap_changes [delay_early_branches $targets $offsets]
+set tap_changes 0
+if {$repair_clock} {
+    set offsets [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clock_tap_*_port [$inst getName]]} {
+            dict set offsets [$inst getName] {slow 35.0 fast 22.0}
+        }
+    }
+    set targets [dict create slow [expr {[dict get $means tiles slow] + 20.0}] \
+        fast [expr {[dict get $means tiles fast] + 12.0}]]
+    set tap_changes [trim_roots_late $targets $offsets 0.99]
+    incr tap_changes [delay_early_branches $targets $offsets]
+}
+
+# TIE CELLS
+# One tie cell gave the unused slot bit to 116 pins along 274 um of the west end, with 1.2 ns of slew at SS, which the
+# resizer leaves alone (top_route_11). Every load cell of a tie net wider than 50 um gets a tie cell of its own.
+set tie_cells 0
+set tie_outputs {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend tie_outputs $iterm
+        }
+    }
+}
+foreach output $tie_outputs {
+    set net [$output getNet]
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < [ord::microns_to_dbu 50]} continue
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend loads [[$iterm getInst] getName] $iterm
+        }
+    }
+    set master [[$output getInst] getMaster]
+    foreach name [lrange [dict keys $loads] 1 end] {
+        while {[$block findInst tie_split_$tie_cells] ne "NULL" || [$block findNet tie_split_net_$tie_cells] ne "NULL"} {
+            incr tie_cells
+        }
+        set tie [odb::dbInst_create $block $master tie_split_$tie_cells]
+        set tie_net [odb::dbNet_create $block tie_split_net_$tie_cells]
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        foreach iterm [dict get $loads $name] {
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+        set pin_box [[lindex [dict get $loads $name] 0] getBBox]
+        $tie setLocation [$pin_box xMin] [$pin_box yMin]
+        $tie setPlacementStatus PLACED
+        incr tie_cells
+    }
+}
+puts "tie cells: $tie_cells added"
 
 # SLEW AND CAPACITANCE
 repair_design -verbose
@@ -192,14 +252,14 @@ foreach name [dict keys $changed] {
     }
 }
 puts "route repair: [dict size $changed] nets to route, $destroyed of them with wires destroyed"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_route_repair.congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $build_dir/$repair_stage.congestion.rpt -verbose
 
 # DETAILED ROUTE
 # A pin without an access point (DRT-1231) stops the router. A second route in this session would route the whole
 # top again from its guides, so the stage starts again in a new session with the nets on those pins added, up to
 # three starts, and stops when the same pins stop it again.
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build_dir/5_3_route_repair.drc.rpt -droute_end_iter 5 -verbose 1} \
+set failed [catch {detailed_route -output_drc $build_dir/$repair_stage.drc.rpt -droute_end_iter 5 -verbose 1} \
     message]
 set messages [utl::teeStringEnd]
 if {$failed} {
@@ -224,29 +284,29 @@ if {$failed} {
 }
 set violations [detailed_route_num_drvs]
 if {$violations} {
-    utl::warn FLW 79 "the router left $violations violations, listed in $build_dir/5_3_route_repair.drc.rpt"
+    utl::warn FLW 79 "the router left $violations violations, listed in $build_dir/$repair_stage.drc.rpt"
 }
 if {![design_is_routed -verbose]} {
     utl::error FLW 80 "unrouted nets after the route repair"
 }
 check_placement -verbose
 
-save_stage 5_3_route_repair
+save_stage $repair_stage
 
 # TIMING ON THE NEW WIRES
 # The database is saved, so it is extracted in this session.
 set names [plain_names]
-write_extracted_spef $build_dir/5_3_route_repair.spef
+write_extracted_spef $build_dir/$repair_stage.spef
 restore_names $names
-read_extracted_spef $build_dir/5_3_route_repair.spef
+read_extracted_spef $build_dir/$repair_stage.spef
 read_constraints
 set_propagated_clock [all_clocks]
-set after [report_repair after $build_dir/5_3_route_repair.rpt]
+set after [report_repair after $build_dir/$repair_stage.rpt]
 report_tap_means [tap_means] $tap_report "after the repair ($tap_changes tap buffers)"
 dict set after router $violations
-report_failing_groups $build_dir/5_3_route_repair.paths.rpt
+report_failing_groups $build_dir/$repair_stage.paths.rpt
 
-set report [open $build_dir/5_3_route_repair.rpt a]
+set report [open $build_dir/$repair_stage.rpt a]
 puts $report "\nroute repair: $hold_buffers hold delay cells, [dict size $changed] nets routed again\n"
 puts $report [format "%-36s %10s %10s" figure before after]
 foreach {key label} {setup "setup WNS at SS (ps)" hold "hold WNS at FF (ps)" setup_endpoints "failing setup endpoints"
