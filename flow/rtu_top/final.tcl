@@ -10,5 +10,14 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# KEPT CELLS
+# The fill stage's global_connect skips cells marked do not touch (ODB-0383), which the port hold buffers are from
+# the global route on, so their supply pins would stay unconnected. Nothing is resized from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 set picture_width 1000
 source $project_dir/flow/common/final.tcl
