@@ -59,7 +59,7 @@ endef
 .PHONY: FORCE tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-global tile-repair tile-place tile-cts \
 	tile-route-global tile-route tile-route-repair tile-final tile-gds tile-views tile-abstract \
 	top-synth top-floorplan top-macros top-pdn top-scan top-global top-repair top-place top-cts top-route-global \
-	top-route top-route-repair top-route-eco top-route-slew top-final top-gds top-views top-bumps \
+	top-route top-route-repair top-route-eco top-final top-gds top-views top-bumps \
 	check-tile check-top check-selftest early-tile early-top ci-flow ci-early ci-early-tile ci-early-top clean-tile \
 	clean-top
 FORCE:
@@ -168,7 +168,6 @@ top-route-global: $(TOP)/5_1_route_global.odb
 top-route: $(TOP)/5_2_route.odb
 top-route-repair: $(TOP)/5_3_route_repair.odb
 top-route-eco: $(TOP)/5_4_route_eco.odb
-top-route-slew: $(TOP)/5_5_route_slew.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP)/rtu_top.lef $(TOP)/rtu_top_slow.lib $(TOP)/rtu_top_typical.lib $(TOP)/rtu_top_fast.lib
@@ -220,10 +219,7 @@ $(TOP)/5_3_route_repair.odb: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_4_route_eco.odb: $(TOP)/5_3_route_repair.odb FORCE
 	$(call stage,rtu_top,route_eco,$@,$<,flow/rtu_top/route_repair.tcl $(TOP_COMMON) $(TOP_CLOCK) $(TOP_BALANCE) \
 		flow/common/vt.tcl flow/common/extraction.tcl flow/rtu_top/extract.tcl)
-$(TOP)/5_5_route_slew.odb: $(TOP)/5_4_route_eco.odb FORCE
-	$(call stage,rtu_top,route_slew,$@,$<,flow/rtu_top/route_repair.tcl $(TOP_COMMON) $(TOP_CLOCK) $(TOP_BALANCE) \
-		flow/common/vt.tcl flow/common/extraction.tcl flow/rtu_top/extract.tcl)
-$(TOP)/6_final.odb: $(TOP)/5_5_route_slew.odb FORCE
+$(TOP)/6_final.odb: $(TOP)/5_4_route_eco.odb FORCE
 	$(call stage,rtu_top,final,$@,$<,$(TOP_COMMON) flow/common/final.tcl flow/common/names.tcl)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds FORCE
 	$(call keyed,$@,$<.key $(TILE)/6_final.gds.key flow/common/gds.py,\
@@ -356,7 +352,7 @@ signoff:
 	$(MAKE) --no-print-directory THREADS=8 tile-gds tile-views || status=1; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=8 top-route-global && \
-		$(MAKE) --no-print-directory THREADS=12 top-route top-route-repair top-route-eco top-route-slew && \
+		$(MAKE) --no-print-directory THREADS=12 top-route top-route-repair top-route-eco && \
 		$(MAKE) --no-print-directory THREADS=8 top-gds top-views || status=1; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -1,6 +1,6 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $project_dir/flow/rtu_top/setup.tcl
-load_stage 5_5_route_slew $top_macros
+load_stage 5_4_route_eco $top_macros
 
 # The constraints are read again once the wires are estimated, so that the port budgets count from the register
 # nearest the mean clock arrival with its wires, as in the global route stage.
