@@ -51,7 +51,8 @@ proc gated_by_scan_enable {inst pin} {
 
 # CHAIN TRACE
 # Returns every chain stop that a net reaches through buffers, inverters and scan_en gates, each as
-# {kind object inversions}: a scan flop's SI, a tile's scan_in, a lockup latch's D or a scan_out port.
+# {kind object inversions}: a scan flop's SI, a tile's scan_in, a lockup latch's D or a scan_out port. The depth
+# only bounds the walk: the routed top has up to 19 repeaters between a chain's last gate and its scan_out port.
 proc chain_stops {net inversions depth} {
     set stops {}
     foreach pin [$net getITerms] {
@@ -65,7 +66,7 @@ proc chain_stops {net inversions depth} {
             lappend stops [list tile $pin $inversions]
         } elseif {[string match DLL* $name] && $mterm eq "D"} {
             lappend stops [list latch $inst $inversions]
-        } elseif {$depth < 16 && [$pin isInputSignal] && ([regexp {^(BUF|HB|INV)} $name] ||
+        } elseif {$depth < 64 && [$pin isInputSignal] && ([regexp {^(BUF|HB|INV)} $name] ||
                 ([regexp {^AND2} $name] && [gated_by_scan_enable $inst $pin]))} {
             set through [expr {[string match INV* $name] ? $inversions + 1 : $inversions}]
             foreach output [$inst getITerms] {
