@@ -93,3 +93,14 @@ signoff_tile_8,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,30,S
 signoff_tile_8_clocks,rtu_tile,signoff --only lock clocks (tile_route_8b; pending row removed),,,,,,,,,11,clocks passes 10 of 10
 signoff_tile_9,rtu_tile,signoff (tile_route_8b build),8.3,0,1.5,,0,63,,9238,24,SIGNOFF PASS: 28 groups pass; clock slew 51.8 ps; port skew 14.4 ps; clock skew 81.6 ps; IR 0.041%; power 2.24 mW; mutants 96.7% and 95%; drc on 36 of 169 windows; six jobs beside the top's tree stage
 top_route_11b,rtu_top,5_1_route_global,-5.8,,5.0,0,,,,,76,7857b34 at eight threads on the views of tile_route_8b; placement +36.3 ps; tree -26.8/+4.6 ps TNS -146.4 ps worst l1_req_ready into five l1_req_addr registers; port hold rounds 751 498 11 0; tiles' registers at 805.6 ps SS and 503.6 ps FF; global route 32 extra iterations; -147.7 ps and hold -48.9 ps before repair (access_fill into the rows request registers); setup repair met in 184 moves; worst read_q into head_node -5.8 ps
+top_route_11b_route,rtu_top,5_2_route,,,,,0,65,,,29,00f4abb at 12 threads on top_route_11b's global route; five router passes 40384 5720 3726 148 0; peak 14.2 GB
+top_route_11b_repair_1,rtu_top,5_3_route_repair,-39.9,,-15.3,,0,65,,,28,"00f4abb; before -61.0/-5.2 with 899 slew misses; 605 tap buffers changed; 188 buffers; 1307 hold cells; 4142 nets routed again (21300 to 0); after 36 setup endpoints (buffer_count_q to message_q in row 0, launch 783.7 ps against capture 680.7 ps) and 238 hold endpoints; 362 slew misses, worst 1.2 ns on the tie net row_slot[2]"
+top_final_11_scratch,rtu_top,6_final (scratch copy of top_route_11b_repair_1),,,,,,,,,5,"first final stopped on 2556 unconnected supply pins of port hold buffers (FLW-0013, ODB-0383); with 2752aec's final in a scratch folder it reached GDS; its sign-off (signoff_top_7s) was stopped after grid with 14 groups passing"
+top_route_11b_repair_2,rtu_top,5_3_route_repair,-38.9,,-15.3,,0,65,,,26,5f2c89b (tie nets split by load cell: 6 tie cells); 38 setup and 246 hold endpoints; 365 slew misses; tie net gone
+top_route_11b_eco,rtu_top,5_4_route_eco,-2.3,,-9.1,,1,65,,,23,"5f2c89b route ECO with the clock left alone; 1006 hold cells; 13 buffers for 344 slew misses (estimate below the routed wire); 1935 nets routed again (4111 to 1, M2 spacing at tile 6); 1 setup and 5 hold endpoints; 357 slew misses"
+top_route_11b_slew,rtu_top,5_5_route_slew (stopped),-265.5,-114998.7,,,,,,,11,ef4aed9: repair_design on a wire estimate scaled 1.75 put 318 buffers on 331 nets; setup repair then read -265.5 ps on 140 tile node inputs and stopped with GRT-0703; taken out in 54fa0ac
+top_route_11b_final,rtu_top,"6_final, GDS and views",-7.1,-10.4,,,,65,92277,210242,10,54fa0ac and dacfde3 at 8 threads on 5_4_route_eco; final report on placement estimates -7.1 ps (l1_req_ready into l1_req_addr); block Liberty at SS TT FF with setup and hold on 17 scan inputs; SLVT 14.91%
+flat_timing_4,both,check-flat-timing (tile_route_8b and top_route_11b final),-166.5,-6195.2,-35.3,,,,,,16,setup: row node_far_data_q into tiles 5 and 11 node_data_q through one BUFx5 on 90.5 fF (641.6 ps); hold: sched_in_data into u_dispatch beat_q; skew 123.4 ps at SS (113.1 across tile boundaries) and 81.1 ps at FF (71.7)
+idle_routed_2,both,check-idle-power (tile_route_8b and top_route_11b final),,,,,,,,,9,idle 29.240 mW against load 210.373 mW (13.90%); passes the 15% bar
+scan_top_3,rtu_top,check-scan-top (top_route_11b final),,,,,,,,,6,at 54fa0ac the walk stopped chains 0 to 4 after 1048 flops (19 repeaters to scan_out past its bound of 16); at 2fe88c7 16 chains of 7627 or 7628 flops intact
+ci_21,both,.ci/run on a clean clone of 2fe88c7 with an empty HOME,,,,,,,,,14,passed in 13 min 31 s with SIGNOFF_JOBS = 3 beside the top's sign-off at ten jobs

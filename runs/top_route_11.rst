@@ -125,12 +125,190 @@ started:
 That is timing nearly met with no overflow, which the closure asks before the detailed route. The route was not
 started in this stop.
 
+Detailed route
+--------------
+
+The build of record's detailed route (12 threads) left 40,384, 5,720, 3,726, 148 and 0 violations after its five
+passes, in 29 minutes with a peak of 14.2 GB: the first route of the top to end clean within the passes that the
+flow allows.
+
+Route repair
+------------
+
+On the extracted route the repair stage read -61.0 ps at SS and -5.2 ps at FF, with 899 slew and 17 capacitance
+misses. It trimmed the roots and early branches once more (605 tap buffers changed), buffered 452 nets (188 buffers),
+put 1,307 delay cells on short hold pins and met setup on its estimates, then routed 4,142 nets again (21,300 router
+violations down to 0 in six passes), 28 minutes in all. Extracted again, though, it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - setup WNS at SS
+     - -61.0 ps
+     - -39.9 ps (36 endpoints, ``buffer_count_q -> message_q`` in row 0)
+   * - hold WNS at FF
+     - -5.2 ps
+     - -15.3 ps (238 endpoints, scan paths inside the rows)
+   * - slew misses
+     - 899
+     - 362, the worst 1.2 ns
+
+The rows' clock had moved under the repair. The setup path above launches at 783.7 ps on tap 4 and captures at
+680.7 ps on tap 5, and the hold paths have 76 ps between two scan neighbours of one row. The branch delay buffers
+that the repair added sit on long wires once legalised (one delay buffer takes 47.9 ps at SS on 0.6 fF of load, and
+a cell moved 53.9 um in legalisation), and the repair had judged them on estimates. The 1.2 ns slew was the tie
+cell that gives the unused slot bit to 116 pins along 274 um of the west end (``row_slot[2]``).
+
+Two changes followed (5f2c89b): tie nets wider than 50 um get a tie cell per load cell (6 added), and a route ECO
+stage (``5_4_route_eco``) runs the repair once more on its own routed result with the clock left alone. The repair
+stage was run again with the tie change and ended at -38.9 ps, -15.3 ps, 246 hold endpoints and 365 slew misses, the
+tie net's gone.
+
+Route ECO
+---------
+
+The ECO (12 threads, 23 minutes) added 1,006 delay cells (968, 34 and 4 pins short in its three rounds), resized 17
+cells for setup and routed 1,935 nets again (4,111 router violations down to 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - setup WNS at SS
+     - -38.9 ps (38 endpoints)
+     - -2.3 ps (1 endpoint, ``access_node`` into a node buffer SRAM)
+   * - hold WNS at FF
+     - -15.3 ps (246 endpoints)
+     - -9.1 ps (5 endpoints)
+   * - slew misses
+     - 365
+     - 357
+   * - router violations
+     - 0
+     - 1 (M2 spacing at the edge of tile 6)
+
+The slew misses are on long spine nets, such as a BUFx4f driving 83.2 fF along 277 um, or a BUFx16f whose three
+loads 138 um away see 397 ps. The resizer buffers a net by its Steiner estimate, and these nets carry 1.7 to 1.8
+times the estimated capacitance once routed, so ``repair_design`` found 344 misses and buffered 13 nets.
+
+A slew round on top of the ECO (ef4aed9, ``5_5_route_slew``) scaled the resizer's wire estimate by 1.75 for
+``repair_design`` alone. It put 318 buffers on 331 nets, after which the setup repair read -265.5 ps on 140 inputs of
+the tiles' node buses and stopped in its incremental global route (``GRT-0703``, no segment connects to the pin
+position). It was taken out again (54fa0ac), so the final stage reads the route ECO, and the slew misses stay open.
+The likelier cure is a repeater plan for the long spine nets at placement, where the estimate and the route agree
+better, and that needs a new build.
+
+Final stage and views
+---------------------
+
+The first final stage, on the repair's first result, stopped on 2,556 unconnected supply pins (``FLW-0013``):
+``global_connect`` skips cells marked do not touch (``ODB-0383``), which the port hold buffers are from the global
+route on. The top's final stage frees them before fill (2752aec). The top's view at TT then stopped in the database
+session, which reads the slow and fast corners only; a routed top's Liberty is written by the timer, so that session
+now skips TT (dacfde3). The block's Liberty at SS, TT and FF carries setup and hold checks on its 17
+scan inputs (``view rtu_top_slow.lib: setup and hold checks on 17 scan inputs``).
+
+.. image:: rtu_top_final.png
+
+Sign-off
+--------
+
+``signoff_top_7`` runs ``signoff run signoff/rtu_top.toml`` at ten jobs on this build (54fa0ac). The checks of
+function, structure and layout pass as before (size, structure, design, bench, coverage, crossings, equiv, rtl,
+gatesim 24 of 24, mutants, placement, grid, power, sdc, parasitics, corners), and two rows of ``signoff/pending``
+now pass, so they fail only through their rows and are removed:
+
+- drc: nothing fails on the 660 of 3,298 windows that the deck ran; the fifth pass failed 11 of 14 items.
+- ir: static drop 1.25% on VDD and 1.05% on VSS against the top's 1.5% share, the first routed top within it.
+
+The timer's reports of the run (``timing/MODE/CORNER/sta.tsv``), with the tile's views and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -2.3 ps, one endpoint (``access_node`` into a node buffer SRAM's ``addr_in``)
+     - -20.5 ps, four endpoints (``sched_in_data[48]`` and ``[95]`` into ``u_dispatch/beat_q``)
+   * - func, TT
+     - +145.0 ps
+     - -11.2 ps, two endpoints
+   * - func, FF
+     - +218.5 ps
+     - -9.2 ps, two endpoints
+   * - shift, SS
+     - +4,009.0 ps
+     - as func
+   * - shift, FF
+     - +4,312.3 ps
+     - as func
+
+The shift mode times the 48 paths into the tiles' ``scan_in`` pins for setup and hold at every corner (the worst
+setup +4,397.1 ps at SS, into ``g_tile_6__u_tile/scan_in[0]`` from the port ``scan_in[8]``). The flow's ECO judged
+hold at FF alone, and these input ports miss by more at SS, where the clock arrives later.
+
+The groups slack, clocks, electrical, routing and lvs had not reported when this record was written; the timer's
+slew report at SS lists the same misses as the flow (the worst 396.7 ps at ``place36185/A`` against 320 ps).
+
+Own checks
+----------
+
+On this build and the tile of ``tile_route_8b``: SLVT 14.91% at the top and 21.11% in the tile; plain channels
+4.33 um; scan enable and its self-test pass (16,771 scan flops, 1,641 clock gates); four-state reset passes; idle
+power 13.90% (29.240 of 210.373 mW, ``idle_routed_2``, against 10.91% on the fifth pass); the tile's chains pass.
+
+The top's scan shift check failed five chains on its walk (``no scan input or scan_out after 1048 flops``) while
+its simulation shifted all 7,627 stages. The route repair had put 19 repeaters between each of those chains' scan_out
+gates and its port at the far edge, past the walk's bound of 16 cells. With the bound at 64 (2fe88c7) the 16 chains
+pass (7,627 or 7,628 flops), and so does the check's self-test.
+
+Flat timing (``flat_timing_4``) fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth pass
+     - This pass
+   * - setup at SS
+     - -257.1 ps
+     - -166.5 ps
+   * - hold at FF
+     - -55.0 ps
+     - -35.3 ps
+   * - skew over all registers, SS and FF
+     - 318.7 and 235.6 ps
+     - 123.4 and 81.1 ps
+   * - skew across tile boundaries, SS and FF
+     - 300.6 and 220.3 ps
+     - 113.1 and 71.7 ps
+
+The worst setup paths run from the rows' ``node_far_data_q`` into the far tiles' ``node_data_q`` (tiles 5 and 11).
+One BUFx5 drives a node bit to three tiles' pins over 277 um (90.5 fF), and the tile pins see 1,267 ps of slew and
+422.5 ps of wire delay. The top's own timing reads +41.0 ps on the same path, because the tile's Liberty gives its
+inputs a scalar setup (85.0 ps at SS whatever the slew) and no transition limit, so neither the top's repair nor
+sign-off's slew check sees the slow edge, while the flat netlist times the tile's first buffer with it (641.6 ps
+from the BUFx5 to that buffer's output). The top's SDC sets no transition limit of its own. A transition limit at
+the tiles' inputs, in the top's constraints or in the view, would let the resizer buffer these nets from the
+placement on; it changes every top stage, so it waits for the next pass.
+
+
 Open
 ----
 
-- The build of record's detailed route, route repair, final stage, GDS and views, then the top's
-  sign-off; every top row of ``signoff/pending`` stays open with the figures above.
-- ``rst_n`` into the reset pipeline missed by 25.0 ps at the scratch global route on the main root; the build of
-  record's global route no longer lists it.
-- The block's own Liberty, and the top's shift-mode run on the paths into the tiles' ``scan_in`` pins, wait for the
-  routed top.
+- The top's timing: -2.3 ps of setup at SS, hold at SS and FF on ``sched_in_data[48]`` and ``[95]``, and the slew
+  misses of the long spine nets. A transition limit at the tiles' inputs and a repeater plan for the spine nets at
+  placement are the next pass's changes; each reruns the top from its floorplan.
+- Flat timing (-166.5 ps, -35.3 ps, skew 123.4 ps at SS) from the same cause, and the tile's scalar input checks.
+- The within-tap spread of the routed clock (103 ps between two registers of row 0 in the repair's first result),
+  which the branch trims judge by their means.
+- The route ECO's one router violation (M2 spacing at the edge of tile 6), which the sign-off routing check has to
+  judge.
+- The slew round of ef4aed9 is in the history only; the route ECO is the last stage before the final one.

@@ -7,16 +7,17 @@ hit. Twelve copies of one hardened tile (`rtu_tile`) hold four rays each with th
 stacks. The top (`rtu_top`) holds the node buffer (eight 256x128 SRAMs), ray state (four 128x64), stack spill (two
 256x64), the spine that feeds the tiles, and the scheduler, L1 and triangle links.
 
-![Top after its final stage in top_route_7: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end, the clock pin over the middle channel](runs/rtu_top_final.png)
+![Top after its final stage in top_route_11b: node buffer at the west end, two rows of six tiles around the spine, ray state and spill at the east end](runs/rtu_top_final.png)
 
 **The design is not signed off.** The tile is: laid out again for the subnormal t-max mend and the scan checks in
-its views, it routes with no violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_8.rst). A
-first build of it failed sign-off on one delay buffer of the tree, which gave its 14 registers 63.0 ps of clock slew
-at TT against 60; the route repair now resizes such buffers. The top has not been routed in detail since its seventh
-pass. In its eleventh pass (runs/top_route_11.rst) the build of record places at +36.3 ps, reads -26.8 ps after its
-tree, and ends its global route with no overflow at -5.8 ps and hold +5.0 ps, the first global route repair to finish
-since the ninth pass; its detailed route has not been run. `signoff/pending` lists every check of the top
-that is still open, with its figure, and `runs/` holds the history of the passes.
+its views, it routes with no violation and its own sign-off run gives `SIGNOFF PASS` (runs/tile_route_8.rst). The
+top's eleventh pass (runs/top_route_11.rst) is routed, repaired on its routed wires by the route repair and a route
+ECO, and taken to GDS and views, the first routed top since the seventh pass. Its sign-off (`signoff_top_7`) passes
+drc and ir (1.25% against the top's 1.5%) for the first time, and is short on timing by -2.3 ps of setup at SS and
+-20.5 ps of hold at SS on two input ports; the long spine nets still break the slew limit, and flat timing reads
+-166.5 ps where one buffer drives three tiles' node pins with 1.27 ns of slew that the tile's view does not see.
+`signoff/pending` lists every check of the top that is still open, with its figure, and `runs/` holds the history
+of the passes.
 
 ## Targets and measured results
 
@@ -41,19 +42,20 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Tile timing at sign-off, extracted, 5% OCV | setup and hold met in both modes at SS, TT and FF | met: setup +8.3 ps at SS, hold +1.5 ps at FF; port skew 14.4 ps of 50; clock slew 51.8 ps of 60 | aa9545f, `tile_route_8b` build, `signoff_tile_9` (runs/tile_route_8.rst) |
 | Top after clock tree | setup and hold met, clock pins within the 60 ps slew limit | setup -26.8 ps (`l1_req_ready` into five request registers), TNS -146.4 ps, hold +4.6 ps; the tiles' registers at 805.6 ps at SS; clock slew not measured on this tree | 7857b34, `top_route_11b` |
 | Top global route overflow (R12) | none in the spine | none, after 32 extra iterations of a resistance-aware route; setup -147.7 ps before the stage's repair (`access_fill` into the rows' request registers) and -5.8 ps after it, hold +5.0 ps | 7857b34, `top_route_11b` |
-| Top detailed route | no violation | none after six router passes (37,463, 5,132, 3,475, 123, 2, 0); the sixth pass left 12 | 0973ca6 and 7e5f2e6, `top_route_7` (`top_route_7_drt`); sign-off routing check running |
+| Top detailed route | no violation | none after five router passes (40,384, 5,720, 3,726, 148, 0); after the route repair and the route ECO, one M2 spacing violation at the edge of tile 6 is left in the router's report | 00f4abb, `top_route_11b_route`; 5f2c89b, `top_route_11b_eco` |
+| Top after its route repair and route ECO, extracted | setup and hold met, no slew miss | setup -2.3 ps at SS (one endpoint), hold -9.1 ps at FF (five endpoints), 357 slew misses on long spine nets; the repair alone left -38.9 ps, -15.3 ps and 365 | 5f2c89b, `top_route_11b_repair_2` and `top_route_11b_eco` (runs/top_route_11.rst) |
 | Tile utilization | 58% at the start | 63% final | `tile_route_8` (final stage report) |
-| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_6` (6_final) |
-| SLVT share | at most 25% per level | tile 21.06%, top 14.96%, both final | `make check-vt-share` on `tile_route_4` and `top_route_6` |
+| Plain channels between tiles | at most 10 um | 4.33 um | `make check-floorplan-figures` on `top_route_11b` (6_final) |
+| SLVT share | at most 25% per level | tile 21.11%, top 14.91%, both final | `make check-vt-share` on `tile_route_8b` and `top_route_11b` |
 | Tile size | about 26,000 cells (estimate) | 59,405 cells synthesized, so the plan was corrected | `tile_route_3`, runs/synthesis_sizes.rst |
 | Top size, own logic | 64,000 cells planned, at most 96,000 at the size check | 56,959 cells at the size check, buffers and ties aside; 66,807 synthesized; passes | 99d253e synthesis, `signoff run --only lock,size` (`size_9`) |
-| Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,755 of 16,755 scan flops, 1,624 clock gates and 12 tiles; 16,803 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_4` and `top_route_5` final; the top again on `top_route_6` final (1,626 clock gates) |
-| Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at de35feb |
-| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,626 or 7,627 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_3`; `make check-scan-top` at b9a5242 on `top_route_5` final |
-| Idle power, standard cells, every tile drained | at most 15% of full load | 10.91% (22.187 of 203.417 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_4` and `top_route_5` final (`idle_routed_1`) |
+| Scan enable, proof of the functional mode's false setup into `SI` | every `SE` and tile `scan_en` buffered from `scan_en`, `scan_in` reaching only `SI` | tile: 8,772 of 8,772 scan flops and 55 clock gates; top: 16,771 of 16,771 scan flops, 1,641 clock gates and 12 tiles; 16,819 `SI` and tile `scan_in` pins fed only by chain sources; the self-test's four faults caught | `make check-scan-enable` and `check-scan-enable-selftest` on `tile_route_8b` and `top_route_11b` final |
+| Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at 54fa0ac |
+| Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,627 or 7,628 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_8b`; `make check-scan-top` and its self-test at 2fe88c7 on `top_route_11b` final (`scan_top_3`; at 54fa0ac the check's walk stopped five chains at its bound of 16 cells) |
+| Idle power, standard cells, every tile drained | at most 15% of full load | 13.90% (29.240 of 210.373 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_8b` and `top_route_11b` final (`idle_routed_2`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
-| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -257.1 ps on the L1 fill port, hold -55.0 ps, skew 318.7 ps at SS and 235.6 ps at FF (300.6 and 220.3 ps across tile boundaries), the top's west-end registers late with routed clock wires; the fifth pass had skew 213.6 and 123.0 ps | `make check-flat-timing` on `top_route_6` final and `tile_route_4` (`flat_timing_3`); `flat_timing_2` for the fifth pass |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 11 min 20 s with six sign-off jobs beside the tile's route repair; 8 min 30 s on an idle machine | a5d1f09 (`ci_17`); b0cd784 (`ci_15`) |
+| Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -166.5 ps at SS on the rows' `node_far_data_q` into tiles 5 and 11, through one BUFx5 that drives three tiles' pins with 1,267 ps of slew; hold -35.3 ps at FF on `sched_in_data` into `u_dispatch/beat_q`; skew 123.4 ps at SS (113.1 ps across tile boundaries) and 81.1 ps at FF (71.7 ps), against 318.7 and 235.6 ps in the sixth pass | `make check-flat-timing` on `top_route_11b` final and `tile_route_8b` (`flat_timing_4`) |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 13 min 31 s with three sign-off jobs beside the top's sign-off; 7 min 52 s on an idle machine | 2fe88c7 (`ci_21`); 00f4abb (`ci_20`) |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%; the build before its clock fix failed `clocks` alone (63.0 ps of clock slew at TT, `signoff_tile_7`). Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; before the fix `signoff_tile_7`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
@@ -84,7 +86,8 @@ Other targets: `make model` (tests and case regeneration), `make bench`, one tar
 `check-scan-enable`, `check-xprop`, `check-flat-timing`, `check-vt-share`, `check-floorplan-figures`, `check-idle-power`, each with its
 self-test). `make handoff` writes the hand-off views of both levels (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
 and the SDC of each mode) into `build/handoff` and reads each back. `make top-route-repair` runs the top's route
-repair, an ECO on the routed database that the final stage reads. `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
+repair, an ECO on the routed database, and `make top-route-eco` runs it once more on its own result with the clock
+left alone (the route ECO, which the final stage reads). `make signoff` builds both levels to GDS, runs `signoff run` on each and then every own check. A stage
 runs again only when the content of its scripts or of the stages before it changes. `TILE_ROUTE_ITERATIONS=N` and
 `TOP_ROUTE_ITERATIONS=N` stop each level's detailed router after N passes for a trial route, which keeps its
 violations and is keyed apart from a full route (an empty value routes until the router is done). They default to 5
