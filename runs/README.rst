@@ -149,4 +149,6 @@ top-level figures rest on the tile's abstract from its placed database, so they 
      - ``rtu_top``
      - the reset pipeline's first stages leave the early port branch, the placement stops on an unconstrained
        endpoint (there is none), and the global route's repair runs to its end for the first time since the ninth
-       pass, at -30.1 ps on a scratch build
+       pass, at -30.1 ps on a scratch build; the build of record routes clean, a route ECO after the route repair
+       takes it to -2.3 ps and -9.1 ps, and its sign-off passes drc and ir; flat timing finds 1.27 ns of slew at
+       the far tiles' node pins that the tile's view does not see
