@@ -400,14 +400,13 @@ The block is not signed off, and ``signoff/pending`` lists what is open. The fig
 - The clock tree, global route and final stage figures of the top use placement or global-route parasitics. Only
   the sign-off runs and ``make check-flat-timing`` use extracted ones.
 
-Open or not run, as of ``top_route_6``:
+Open or not run, as of the eleventh pass (``top_route_11b``, ``signoff_top_7``):
 
-- setup at SS on the L1 fill port and ``l1_req_addr``, hold on scan paths at the west end, and slew over 0.32 ns on
-  1,107 pins (``signoff_top_6_timing``)
-- the skew across the hierarchy (318.7 ps at SS against 100 ps) and flat timing (``flat_timing_3``)
-- the clock slew check of the sixth pass, which had not reported
-- routing, DRC and LVS of the sixth pass, whose router left 12 violations (these checks failed on ``top_route_5``)
-- the top's static drop with the new grid on a routed pass
-- the top's size check
-- the tile's 2 router violations
-- the block's Liberty and abstract views, and any TT figure for the clock
+- setup -2.3 ps at SS on one node buffer SRAM address, hold -20.5 ps at SS and -9.2 ps at FF on ``sched_in_data[48]``
+  and ``[95]``, and the slew misses of the long spine nets
+- flat timing (-166.5 ps at SS into the far tiles' node inputs, whose 1.27 ns of slew the tile's view does not see)
+  and the skew across the hierarchy at SS (123.4 ps against 100 ps; 81.1 ps at FF), from ``flat_timing_4``
+- the pin and outline tables above, which are read from ``top_route_6``
+
+The block's Liberty at SS, TT and FF now comes from the routed top and carries setup and hold checks on ``scan_en``
+and all 16 ``scan_in`` bits. The top passes DRC and static drop (1.25% on VDD, 1.05% on VSS) in ``signoff_top_7``.
