@@ -53,10 +53,10 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Four-state reset, control outputs known after reset | no unknown | known in all 100 cycles at both levels | `make check-xprop` and its self-test at 54fa0ac |
 | Scan shift through every chain | every chain intact | routed tile: 4 x 2,193 flops intact; routed top: 16 chains of 7,627 or 7,628 flops intact, each leaving through its `scan_en` gate | `make check-scan-tile` on `tile_route_8b`; `make check-scan-top` and its self-test at 2fe88c7 on `top_route_11b` final (`scan_top_3`; at 54fa0ac the check's walk stopped five chains at its bound of 16 cells) |
 | Idle power, standard cells, every tile drained | at most 15% of full load | 13.90% (29.240 of 210.373 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_8b` and `top_route_11b` final (`idle_routed_2`) |
-| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.050% (0.35 mV) at sign-off; top 2.47% on VDD and 1.97% on VSS at sign-off, worst at the east end's ray-state SRAMs (open); with main's grid 1.25% and 1.05% in a scratch analysis of the same routed top with the sign-off run's powers and feed points, not yet routed or signed off | 3464332, `signoff_tile_3`; top at 54bc25b on `top_route_5`; grid analysis in runs/top_ir_1.rst |
+| Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.041% at sign-off; top 1.25% on VDD and 1.05% on VSS at sign-off, with the sign-off run's powers and bump feed points | aa9545f, `signoff_tile_9`; top 54fa0ac, `signoff_top_7` |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -166.5 ps at SS on the rows' `node_far_data_q` into tiles 5 and 11, through one BUFx5 that drives three tiles' pins with 1,267 ps of slew; hold -35.3 ps at FF on `sched_in_data` into `u_dispatch/beat_q`; skew 123.4 ps at SS (113.1 ps across tile boundaries) and 81.1 ps at FF (71.7 ps), against 318.7 and 235.6 ps in the sixth pass | `make check-flat-timing` on `top_route_11b` final and `tile_route_8b` (`flat_timing_4`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 13 min 31 s with three sign-off jobs beside the top's sign-off; 7 min 52 s on an idle machine | 2fe88c7 (`ci_21`); 00f4abb (`ci_20`) |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%; the build before its clock fix failed `clocks` alone (63.0 ps of clock slew at TT, `signoff_tile_7`). Top, first run to reach timing, lvs and drc: 19 groups pass (gatesim 24 of 24, antenna, power, exceptions and macros among them); size, lvs (281 shorts), electrical, slack (setup -393.3 ps at SS on scan inputs timed in func mode, hold -37.8 ps at FF on the L1 fill port), clocks (port skew 99.1 ps against 50, clock slew), ir (2.47% against the top's 1.5%) and drc (11 of 14 items) open; routing, run alone on the same build, open with 4,586 router-checker markers and 492 shorts and no open net. Sixth pass, slack, clocks and electrical only: setup -307.1 ps at SS on the L1 fill port, hold -55.0 ps at FF on scan paths at the west end, slew over 0.32 ns on 1,107 pins; clocks had not reported at landing | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; before the fix `signoff_tile_7`; top at 54bc25b on `top_route_5`, its routing check at 811b830 (`signoff_top_2_routing`, runs/top_route_5.rst); sixth pass at 72bfbf4 (`signoff_top_6_timing`, runs/top_route_6.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%. Top, eleventh pass: 20 groups pass (bench 15 of 15, gatesim 24 of 24, equiv, crossings, mutants, placement, grid, power, sdc, exceptions and macros among them), and drc and ir pass for the first time (static drop 1.25% on VDD and 1.05% on VSS against 1.5%), failing only on their stale pending rows, now removed. Its timer reports setup -2.3 ps at SS, hold -20.5 ps at SS and -9.2 ps at FF on two `sched_in_data` bits, slew over 0.32 ns on 343 pins at SS; the shift mode times the 48 paths into the tiles' `scan_in` pins. Slack, clocks, electrical, routing and lvs had not reported at landing | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; top: 54fa0ac, `top_route_11b` build, `signoff_top_7` (runs/top_route_11.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
