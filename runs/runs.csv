@@ -105,3 +105,4 @@ idle_routed_2,both,check-idle-power (tile_route_8b and top_route_11b final),,,,,
 scan_top_3,rtu_top,check-scan-top (top_route_11b final),,,,,,,,,6,at 54fa0ac the walk stopped chains 0 to 4 after 1048 flops (19 repeaters to scan_out past its bound of 16); at 2fe88c7 16 chains of 7627 or 7628 flops intact
 ci_21,both,.ci/run on a clean clone of 2fe88c7 with an empty HOME,,,,,,,,,14,passed in 13 min 31 s with SIGNOFF_JOBS = 3 beside the top's sign-off at ten jobs
 handoff_11,both,make handoff (tile_route_8b and top_route_11b),,,,,,,,,12,"dacfde3; GDS, LEF, netlist, SPEF, Liberty at SS TT FF and the SDC of each mode written and read back at both levels; the block's Liberty has setup and hold checks on its 17 scan inputs at every corner; top 969.76 x 334.8 um with 1447 signal pins"
+ci_22,both,.ci/run on a clean clone of 6128688 with an empty HOME,,,,,,,,,11,passed in 11 min 4 s with the default sign-off jobs beside the top's sign-off

@@ -55,7 +55,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Idle power, standard cells, every tile drained | at most 15% of full load | 13.90% (29.240 of 210.373 mW), both levels routed and extracted | `make check-idle-power` on `tile_route_8b` and `top_route_11b` final (`idle_routed_2`) |
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.041% at sign-off; top 1.25% on VDD and 1.05% on VSS at sign-off, with the sign-off run's powers and bump feed points | aa9545f, `signoff_tile_9`; top 54fa0ac, `signoff_top_7` |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -166.5 ps at SS on the rows' `node_far_data_q` into tiles 5 and 11, through one BUFx5 that drives three tiles' pins with 1,267 ps of slew; hold -35.3 ps at FF on `sched_in_data` into `u_dispatch/beat_q`; skew 123.4 ps at SS (113.1 ps across tile boundaries) and 81.1 ps at FF (71.7 ps), against 318.7 and 235.6 ps in the sixth pass | `make check-flat-timing` on `top_route_11b` final and `tile_route_8b` (`flat_timing_4`) |
-| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 13 min 31 s with three sign-off jobs beside the top's sign-off; 7 min 52 s on an idle machine | 2fe88c7 (`ci_21`); 00f4abb (`ci_20`) |
+| CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 11 min 4 s beside the top's sign-off; 7 min 52 s on an idle machine | 6128688 (`ci_22`); 00f4abb (`ci_20`) |
 | Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%. Top, eleventh pass: 20 groups pass (bench 15 of 15, gatesim 24 of 24, equiv, crossings, mutants, placement, grid, power, sdc, exceptions and macros among them), and drc and ir pass for the first time (static drop 1.25% on VDD and 1.05% on VSS against 1.5%), failing only on their stale pending rows, now removed. Its timer reports setup -2.3 ps at SS, hold -20.5 ps at SS and -9.2 ps at FF on two `sched_in_data` bits, slew over 0.32 ns on 343 pins at SS; the shift mode times the 48 paths into the tiles' `scan_in` pins. Slack, clocks, electrical, routing and lvs had not reported at landing | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; top: 54fa0ac, `top_route_11b` build, `signoff_top_7` (runs/top_route_11.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
@@ -94,8 +94,8 @@ violations and is keyed apart from a full route (an empty value routes until the
 and 5, the routes of the last passes, so `make signoff` rebuilds what the records show. `ALLOW_CONGESTION=N` lets
 the top's global route keep the overflow left after N extra iterations, keyed the same way.
 
-CI aims at 20 minutes. Its last run on a clean clone (a5d1f09, with an empty HOME and six sign-off jobs beside the
-tile's route repair) passed in 11 min 20 s; on an idle machine it took 8 min 30 s (b0cd784). The bench, coverage and
+CI aims at 20 minutes. Its last run on a clean clone (6128688, with an empty HOME beside the top's sign-off) passed
+in 11 min 4 s; on an idle machine it took 7 min 52 s (00f4abb). The bench, coverage and
 mutants and the tile's flow start first, and the top's early run goes beside the tile's flow.
 
 ## Tools
