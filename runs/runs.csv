@@ -106,3 +106,4 @@ scan_top_3,rtu_top,check-scan-top (top_route_11b final),,,,,,,,,6,at 54fa0ac the
 ci_21,both,.ci/run on a clean clone of 2fe88c7 with an empty HOME,,,,,,,,,14,passed in 13 min 31 s with SIGNOFF_JOBS = 3 beside the top's sign-off at ten jobs
 handoff_11,both,make handoff (tile_route_8b and top_route_11b),,,,,,,,,12,"dacfde3; GDS, LEF, netlist, SPEF, Liberty at SS TT FF and the SDC of each mode written and read back at both levels; the block's Liberty has setup and hold checks on its 17 scan inputs at every corner; top 969.76 x 334.8 um with 1447 signal pins"
 ci_22,both,.ci/run on a clean clone of 6128688 with an empty HOME,,,,,,,,,11,passed in 11 min 4 s with the default sign-off jobs beside the top's sign-off
+signoff_top_7,rtu_top,signoff (54fa0ac; top_route_11b final),-2.3,,-20.5,,1,,,,159,"SIGNOFF FAIL: 22 groups pass; drc (660 of 3298 windows) and ir (1.25% VDD, 1.05% VSS) pass but fail on stale pending rows; open: slack (hold on sched_in_data at SS TT FF), electrical (343 slew pins at SS), clocks (port skew 52.2 ps; 4 lockup latches at 87.1 ps slew TT), routing (1 M2 spacing), lvs (12 shorts among msg_data bits); record errs (run without --record); shift mode times the 48 tile scan_in paths"

@@ -254,8 +254,36 @@ The shift mode times the 48 paths into the tiles' ``scan_in`` pins for setup and
 setup +4,397.1 ps at SS, into ``g_tile_6__u_tile/scan_in[0]`` from the port ``scan_in[8]``). The flow's ECO judged
 hold at FF alone, and these input ports miss by more at SS, where the clock arrives later.
 
-The groups slack, clocks, electrical, routing and lvs had not reported when this record was written; the timer's
-slew report at SS lists the same misses as the flow (the worst 396.7 ps at ``place36185/A`` against 320 ps).
+The run ends ``SIGNOFF FAIL rtu_top``: 22 groups pass; drc and ir fail only on their stale rows; five stay open
+under their rows, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Items
+     - Miss
+   * - slack
+     - 29 of 36
+     - the setup and hold misses above
+   * - electrical
+     - 7 of 13
+     - slew over 0.32 ns on 343 pins at SS, 21 at TT and 32 at FF, the worst 0.397 ns at ``place36185/A``; no
+       capacitance miss
+   * - clocks
+     - 7 of 10
+     - port skew 52.2 ps at SS against 50 (39 of 1,285 port registers, ``u_fill_queue/port_data_q[294]`` at 683.5 ps
+       against a mean of 735.7 ps); clock slew 87.1 ps at TT on four scan lockup latches
+   * - routing
+     - 5 of 6
+     - the route ECO's one M2 spacing marker at tile 6
+   * - lvs
+     - 6 of 7
+     - 12 shorts, each joining four neighbouring ``msg_data`` bits, not yet traced to their place (281 on the fifth
+       pass)
+
+The record item errs (``runs/signoff.csv has no row for rtu_top: run once with --record``): the run was started
+without ``--record``. The top is not signed off.
 
 Own checks
 ----------
@@ -309,6 +337,7 @@ Open
 - Flat timing (-166.5 ps, -35.3 ps, skew 123.4 ps at SS) from the same cause, and the tile's scalar input checks.
 - The within-tap spread of the routed clock (103 ps between two registers of row 0 in the repair's first result),
   which the branch trims judge by their means.
-- The route ECO's one router violation (M2 spacing at the edge of tile 6), which the sign-off routing check has to
-  judge.
+- The route ECO's one router violation (M2 spacing at the edge of tile 6), which sign-off's routing check reports.
+- LVS: 12 shorts among ``msg_data`` bits; clocks: port skew 52.2 ps and four lockup latches' clock slew at TT.
+- A sign-off run with ``--record`` to write the top's row of ``runs/signoff.csv``.
 - The slew round of ef4aed9 is in the history only; the route ECO is the last stage before the final one.
