@@ -220,7 +220,8 @@ Sign-off
 
 ``signoff_top_7`` runs ``signoff run signoff/rtu_top.toml`` at ten jobs on this build (54fa0ac). The checks of
 function, structure and layout pass as before (size, structure, design, bench, coverage, crossings, equiv, rtl,
-gatesim 24 of 24, mutants, placement, grid, power, sdc, parasitics, corners), and two rows of ``signoff/pending``
+gatesim 24 of 24, mutants, placement, grid, power, sdc, parasitics, corners, exceptions, constrained, macros,
+levels, goals), and two rows of ``signoff/pending``
 now pass, so they fail only through their rows and are removed:
 
 - drc: nothing fails on the 660 of 3,298 windows that the deck ran; the fifth pass failed 11 of 14 items.

@@ -56,7 +56,7 @@ signed-off route. "Not measured" means that the stage that gives the figure has 
 | Static IR, 0.5% in a tile and 1.5% at the top | within the shares | tile 0.041% at sign-off; top 1.25% on VDD and 1.05% on VSS at sign-off, with the sign-off run's powers and bump feed points | aa9545f, `signoff_tile_9`; top 54fa0ac, `signoff_top_7` |
 | Setup at SS, hold at FF and skew across the hierarchy (100 ps), flat timing | met | setup -166.5 ps at SS on the rows' `node_far_data_q` into tiles 5 and 11, through one BUFx5 that drives three tiles' pins with 1,267 ps of slew; hold -35.3 ps at FF on `sched_in_data` into `u_dispatch/beat_q`; skew 123.4 ps at SS (113.1 ps across tile boundaries) and 81.1 ps at FF (71.7 ps), against 318.7 and 235.6 ps in the sixth pass | `make check-flat-timing` on `top_route_11b` final and `tile_route_8b` (`flat_timing_4`) |
 | CI, `.ci/run` on a clean checkout with an empty HOME | passes, about 20 minutes | passed in 11 min 4 s beside the top's sign-off; 7 min 52 s on an idle machine | 6128688 (`ci_22`); 00f4abb (`ci_20`) |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%. Top, eleventh pass: 20 groups pass (bench 15 of 15, gatesim 24 of 24, equiv, crossings, mutants, placement, grid, power, sdc, exceptions and macros among them), and drc and ir pass for the first time (static drop 1.25% on VDD and 1.05% on VSS against 1.5%), failing only on their stale pending rows, now removed. Its timer reports setup -2.3 ps at SS, hold -20.5 ps at SS and -9.2 ps at FF on two `sched_in_data` bits, slew over 0.32 ns on 343 pins at SS; the shift mode times the 48 paths into the tiles' `scan_in` pins. The run ends `SIGNOFF FAIL` with 22 groups passing and five open: slack, electrical, clocks (port skew 52.2 ps against 50, four lockup latches at 87.1 ps of clock slew at TT), routing (one M2 spacing marker) and lvs (12 shorts among `msg_data` bits); it was run without `--record` | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; top: 54fa0ac, `top_route_11b` build, `signoff_top_7` (runs/top_route_11.rst) |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: `SIGNOFF PASS`, 28 groups passing and six not applicable; power 2.24 mW on the workload, static drop 0.041% against 0.5%. Top, eleventh pass: 22 groups pass (bench 15 of 15, gatesim 24 of 24, equiv, crossings, mutants, placement, grid, power, sdc, exceptions and macros among them), and drc and ir pass for the first time (static drop 1.25% on VDD and 1.05% on VSS against 1.5%), failing only on their stale pending rows, now removed. Its timer reports setup -2.3 ps at SS, hold -20.5 ps at SS and -9.2 ps at FF on two `sched_in_data` bits, slew over 0.32 ns on 343 pins at SS; the shift mode times the 48 paths into the tiles' `scan_in` pins. The run ends `SIGNOFF FAIL` with 22 groups passing and five open: slack, electrical, clocks (port skew 52.2 ps against 50, four lockup latches at 87.1 ps of clock slew at TT), routing (one M2 spacing marker) and lvs (12 shorts among `msg_data` bits); it was run without `--record` | tile: aa9545f, `tile_route_8b` build, `signoff_tile_9`; top: 54fa0ac, `top_route_11b` build, `signoff_top_7` (runs/top_route_11.rst) |
 
 Open items are listed in `signoff/pending` and in the run records.
 
